@@ -1,0 +1,33 @@
+{
+  "top": "cordoba_fdb",
+  "files": [
+    "rtl/fdb_sram_256x256.sv",
+    "rtl/fdb_sram_256x128.sv",
+    "rtl/fdb_clock_gate.sv",
+    "rtl/fdb_sync.sv",
+    "rtl/fdb_reset_sync.sv",
+    "rtl/cordoba_fdb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.9259, "target_ns": 0.9259},
+    {"port": "evt_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "evt_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cordoba_fdb_tb",
+    "files": ["tb/fdb_ref_model.sv", "tb/cordoba_fdb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fdb_ref_model.sv",
+  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cordoba_fdb_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
