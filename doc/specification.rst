@@ -1,0 +1,299 @@
+Cordoba-FDB specification
+=========================
+
+Cordoba-FDB is one slice of a leaf switch's EVPN MAC-IP forwarding table. A request carries a
+bridge domain, a MAC and the inner flow fields. The block finds the MAC in a two-way cuckoo table
+and returns the remote leaf to send the frame to. When the MAC was learned behind a multihomed
+Ethernet segment, its entry points at a group of remote leafs, and the flow hash picks one live
+member of that group. Eight such slices, picked by key hash upstream, hold 64K entries per switch.
+Each slice keeps its own group table.
+
+The block is one flat level, `cordoba_fdb`, on ASAP7 with 16 SRAM macros. Revision A0 runs at
+1.08 GHz (925.9 ps). Revision B0 runs at 1.125 GHz (888.8 ps) and is made from A0's routed database
+by timing ECO, so A0 is built with the margin that B0 needs.
+
+What is seen at the ports, the row formats, the hashes and the outcome of every race are given in
+the Cordoba-FDB interface document. This document explains how the block is built.
+
+Operation
+---------
+
+Every request travels down one in-order pipeline of 11 register stages. Lookups, row writes,
+row read-backs and status reads all take the same path, and every memory has exactly one access
+stage. A lookup taken after a write therefore reaches each memory after the write and sees it,
+with no bypass logic, and a lookup taken before a write never sees it.
+
+A lookup reads both cuckoo ways in the same cycle. Each way's bucket is split over two key
+memories (slots 0 to 3 and 4 to 7), and bucket bit 8 picks one of two banks, so a lookup reads
+four key memories and the two result memories of its banks. The keys are compared in the
+channel between each pair of memories, and the result entry of the winning slot is picked in the
+result channel. When the entry names a group, the group row is read in the next memory stage and
+the member is chosen from it. The result then travels back to the west edge.
+
+The crossbar sends lookups in 15 of 16 cycles and keeps the 16th for configuration operations,
+so the block handles 15/16 of a lookup per cycle: 937.5 lookups per 1,000 cycles, or 1.05 G
+lookups/s at 1.125 GHz.
+
+Pipeline
+--------
+
+A request sampled at port edge n is in the stage-k registers after edge n+k-1. The SRAMs capture
+their inputs on their own clock edge, which counts as a stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 74
+
+   * - Edge
+     - Place
+     - Work
+   * - 1
+     - west region
+     - input registers
+   * - 2
+     - west region
+     - h0 and h1 (CRC-32C and CRC-32 of the key), CRC-32 of req_flow, configuration decode
+   * - 3
+     - middle of the south strip
+     - repeater registers for bucket addresses, compare key, tag and the 256-bit row data, member
+       index for each member count 1 to 8
+   * - 4
+     - each channel
+     - address, enable and write registers on the SRAM pins, write data per channel
+   * - 5
+     - key and result SRAMs
+     - SRAM capture
+   * - 6
+     - each channel
+     - bank select, four 63-bit compares per key channel, key parity, result row and read-back
+       row registered
+   * - 7
+     - result channels to group region
+     - hit select, result parity, way select, group-row write filter, group SRAM pin registers
+   * - 8
+     - group SRAMs
+     - SRAM capture, sweep reads and write-backs in free cycles
+   * - 9
+     - group channels
+     - group row select, registered
+   * - 10
+     - group region
+     - group parity, member select, destination, status word
+   * - 11
+     - west region
+     - output registers
+
+Stage budgets. The A0 period less the 27 ps setup uncertainty leaves 898.9 ps, and B0's leaves
+861.8 ps. We hold a stage launched by a register to 620 ps of logic and wire at the SS corner, so
+that the flop overheads, 5% OCV and the clock tree fit inside B0's period and B0 can be reached
+by sizing and Vt swaps alone. A stage launched by an SRAM gets 420 ps after the SRAM's 240 ps
+clock-to-output (218 ps from its typical view plus the 10% derate). A wire longer than about
+300 um gets a register stage of its own rather than a buffer chain. Edge 3 sits in the middle of
+the block for this reason: from there, the SRAM pin registers at both ends are within 280 um.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Macro
+     - Size (um)
+     - Contents
+   * - 0 to 7
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - keys: way, bank, half (slots 0 to 3 or 4 to 7)
+   * - 8 to 11
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - results: way, bank
+   * - 12 to 15
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - group table, 256 groups each
+
+The 16 macros take 8 x 2,793.0 + 8 x 1,404.5 = 33,580 um2. Every macro sits behind one wrapper
+for its size. Its pins are all on its west edge on M4, and it has a typical view only, so its
+timing takes a 10% derate. Its inputs need about 50 ps of hold at every corner.
+
+Each key or result channel's two memories are written by configuration operations only, one at a
+time, so they share one write-data register. Each group memory has its own, because the four
+sweeps write back different rows in the same cycle.
+
+Sizing parameter. SLOTS is 8, or 4. Capacity stays 8,192 entries, so 4 slots give 1,024 buckets
+per way, 8 compares and 512 compared bits. With SLOTS = 4 all four key memories of a way are
+still read, and the half that bucket bit 9 does not name is masked. Other values do not divide
+the SRAM rows.
+
+Repair engine
+-------------
+
+A link-down event enters an 8-entry asynchronous FIFO at the east end of the block. The core
+takes up to its four oldest entries as a batch and sweeps all four group memories for the
+batch's leafs, each memory on its own and only in cycles in which no request needs it. Key,
+result and status operations, misses and direct hits leave all four group memories free. The
+entries leave the FIFO only when all four sweeps have ended, so a core reset in mid-sweep loses
+nothing: the batch restarts at row 0.
+
+A sweep step reads a row and, if it holds a batched leaf as a live member, writes it back in a
+later free cycle with those live bits cleared. It then reads the next row. With free cycles 16
+apart, a row costs at most two of them, and a sweep at most 512, which is 8,192 cycles. An event
+waits at most for the batch in progress and then for its own, which is 16,384 cycles plus at most
+16 cycles of crossing, against the specification's limit of 33,000.
+
+Parity of a group row is never recomputed by the block. When live bits are cleared by a sweep or
+by the write filter, the parity bit is inverted once for each bit cleared. A row with a soft error
+therefore keeps reporting it after repair, and flows cannot be sent to a corrupted member without
+res_perr.
+
+Floorplan
+---------
+
+The block sits in a row between the tunnel-encapsulation table and buffer admission, which fixes
+its height, so the outline is 4:1 with the long axis east-west. Utilization is counted as
+standard cells plus macros over the core area, and starts at 50%. With A_cells of standard-cell
+area, the core area is 2 (33,580 + A_cells) um2, the core width twice the square root of that
+area, and the height a quarter of the width. For example, 6,000 um2 of cells give a core of
+562.7 x 140.7 um. The figures of the first synthesis are in the run records.
+
+The 16 macros cannot stack in 141 um, so they stand in one row flush with the north core edge.
+Their pins face each other in pairs across a channel, and pairs stand back to back about 1 um
+apart. A logic strip of the full width runs along the south edge (56.7 um at the example size)
+and carries the east-west buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from west (approx., um)
+     - Contents
+   * - 0 to 30
+     - west region: input and output registers, hashes
+   * - 30 to 242
+     - way 0: key pair for slots 0 to 3 (memories 0, 2), key pair for slots 4 to 7 (1, 3), result
+       pair (8, 9)
+   * - 242 to 340
+     - group table: pairs (12, 13) and (14, 15), repair engine, way select and member select
+   * - 340 to 552
+     - way 1: result pair (10, 11), key pair for slots 0 to 3 (4, 6), key pair for slots 4 to 7 (5, 7)
+   * - east end of the south strip
+     - event FIFO and its synchronizers, the only evt_clk logic
+
+Channel width. Four key pairs take 4 x 66.5 um of macro and four small pairs 4 x 33.44 um. With
+the 30 um west region and seven 1 um gaps between pairs, the eight channels share W - 436.8 um,
+which is 15.7 um each at the example width. A channel must stay at least 15 um wide, because
+shorter rows beside a macro get no tap cell. The channel width is the first figure checked
+against the real core.
+
+Over the macros, M5 to M7 are free, so the 256-bit row data and read-back buses may cross them.
+Signals use M2 to M7. Placement keeps the channel mouths open with soft blockages, since the
+placer would otherwise fill them and global routing would overflow there.
+
+Pins. Request and result pins are on the west edge, in the crossbar's order as the project's
+pin-order file gives it. Event pins are on the east edge below the macro row. No pin is placed on
+the north or south edge. The west edge carries 686 pins at about 0.2 um pitch.
+
+Clocking
+--------
+
+core_clk enters on the west edge. Its tree serves clusters in the west region, each channel and
+the group region, and the SRAM clock pins hang on the register tree rather than on a separate
+macro tree, so that the memories are clocked with the registers that feed them. Skew within a
+cluster is planned at 30 ps or less and insertion delay at 300 ps or less.
+
+evt_clk enters on the east edge and clocks only the FIFO's write side and the synchronizers into
+the event domain. The two clocks are asynchronous. Every path between them goes through a
+two-flop synchronizer (Gray-coded FIFO pointers and the event reset) or is a FIFO word read
+under a synchronized pointer, and is bounded to 0.85 ns.
+
+Clock gates (the ASAP7 integrated clock gate, behind one wrapper) gate the channels' write-data
+registers, the inner read-back registers and the repair engine's wide registers. The output
+registers are never gated, because res_data must load zero for every result that is not a
+read-back or status read.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each passes a two-flop synchronizer in
+its own domain, which it clears asynchronously, and then two plain flops. Every register takes
+its reset synchronously from the last flop, so the internal reset both starts and ends on a clock
+edge. An SRAM pin register can therefore never see a reset edge inside its setup window, and the
+memories keep their rows through a core reset. The cost is two cycles more from pin to internal
+reset. A third synchronizer gives the core its own copy of the event reset, for the core side of
+the FIFO and the repair engine. The edges at which each port stops and starts accepting are
+given in the interface document, including the one-edge spread of a pin change that lands close
+to a clock edge.
+
+Power
+-----
+
+Standard-cell rails are on M1 and M2. Straps run on M5 and M6 over the core, and a mesh on M8 and
+M9 carries the supply to the block's supply pins on M9. Signals never use M8 or M9. Each macro is
+joined by M5 straps to its M4 supply pins.
+
+The SRAMs draw 8 x 6 mW + 8 x 3.5 mW = 76 mW, taken from the specification, and the logic an
+estimated 30 to 50 mW, so about 110 to 130 mW in all, or up to 185 mA from 0.70 V at the
+typical corner. The static drop must stay within 3% on each rail (21 mV at 0.70 V). It is judged
+with feed points where the chip's grid lands on the M9 pins, not along the whole pin.
+
+Test
+----
+
+Full scan with 9 chains: chains 0 to 7 on core_clk and chain 8 on evt_clk. Domains are never
+mixed in one chain, and no chain ends on a synchronizer's first stage. The ASAP7 scan flop has no
+asynchronous reset and only an inverted output, so registers use synchronous reset and the chains
+invert. The kit's scan_replace fails on ASAP7, so the flow swaps flops to scan flops with its own
+script after the floorplan, and stitches the chains by location after global placement.
+test_mode holds every clock gate open and drives each internal reset straight from its pin. In
+shift mode both clocks run at 10 ns.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured by
+   * - A0 clock
+     - 925.9 ps, setup and hold slack at least 0 at SS and FF
+     - sign-off
+   * - B0 clock
+     - 888.8 ps from A0's routed database, at most 5% of instances touched, no flop added
+     - sign-off of the B0 configuration and the ECO log
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+     - sign-off
+   * - ports
+     - request 355 ps in, result 400 ps out, events 0.9 ns in and out
+     - sign-off
+   * - cells
+     - about 46,000 at the first synthesis, 92,000 at most
+     - sign-off size
+   * - SLVT share
+     - at most 35% of cells, planned at most 25% on A0
+     - own script
+   * - IR drop
+     - at most 3% per rail
+     - sign-off
+   * - utilization
+     - 50% at the floorplan, outline 4:1
+     - own script
+   * - latency
+     - 11 cycles, at most 12
+     - bench figure
+   * - throughput
+     - at least 933.4 lookups per 1,000 cycles
+     - bench figure
+   * - repair
+     - at most 33,000 cycles from an event's acceptance
+     - bench figure
+
+Not in this design
+------------------
+
+The block's main job is table lookup, not a cache-coherence, memory or link protocol, so no
+protocol model check is planned. There is one level and no hardened partition, because the
+block routes flat in well under two hours and one database keeps the B0 ECO simple.
