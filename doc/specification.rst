@@ -55,30 +55,33 @@ their inputs on their own clock edge, which counts as a stage.
      - h0 and h1 (CRC-32C and CRC-32 of the key), CRC-32 of req_flow, configuration decode
    * - 3
      - middle of the south strip
-     - repeater registers for bucket addresses, compare key, tag and the 256-bit row data, member
-       index for each member count 1 to 8
+     - repeater registers for bucket addresses, compare key, tag, member hash M and the 256-bit
+       row data
    * - 4
      - each channel
-     - address, enable and write registers on the SRAM pins, write data per channel
+     - address, enable and write registers on the SRAM pins, write data per channel, first half of
+       the member-index reduction (M mod k for each count k) in the middle
    * - 5
      - key and result SRAMs
-     - SRAM capture
+     - SRAM capture, second half of the member-index reduction
    * - 6
      - each channel
-     - bank select, four 63-bit compares per key channel, key parity, result row and read-back
-       row registered
+     - bank select, four 63-bit compares per key channel, parity of each 32-bit half of each key,
+       result row and read-back row registered
    * - 7
      - result channels to group region
-     - hit select, result parity, way select, group-row write filter, group SRAM pin registers
+     - key parity completed, hit select, way select, group-row write filter, group SRAM pin
+       registers
    * - 8
      - group SRAMs
-     - SRAM capture, sweep reads and write-backs in free cycles
+     - SRAM capture, sweep reads and write-backs in free cycles, parity of the winning result entry
    * - 9
      - group channels
-     - group row select, registered
+     - group row select (4:1), the count decoded and, for each count, the mask of members from the
+       start index upwards, registered
    * - 10
      - group region
-     - group parity, member select, destination, status word
+     - group-row parity, member pick, destination, status word
    * - 11
      - west region
      - output registers
@@ -90,6 +93,13 @@ by sizing and Vt swaps alone. A stage launched by an SRAM gets 420 ps after the 
 clock-to-output (218 ps from its typical view plus the 10% derate). A wire longer than about
 300 um gets a register stage of its own rather than a buffer chain. Edge 3 sits in the middle of
 the block for this reason: from there, the SRAM pin registers at both ends are within 280 um.
+
+Two pieces of work are spread over two stages to keep within these budgets. The reduction of the
+member hash modulo each count 1 to 8 takes 560 to 730 ps of logic, which cannot share a stage
+with the crossing from the west region to the middle, so it runs over edges 4 and 5 beside the
+repeaters. A 64-bit parity tree does not fit in the 420 ps after a key SRAM, so each key channel
+registers the parity of each 32-bit half of its keys at edge 6, and the last XOR and the OR over
+the keys are done before edge 7.
 
 Memories
 --------
