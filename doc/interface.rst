@@ -498,4 +498,6 @@ Test
 In use, test_mode and scan_en are 0. With test_mode = 1 every clock gate is open and each internal
 reset follows its reset pin directly. With scan_en = 1 as well, the 9 scan chains shift on both
 clocks at 100 MHz. Chains 0 to 7 hold core_clk registers and chain 8 the evt_clk registers. The
-chains are built after synthesis and invert, since the scan flop has only an inverted output.
+chains are built after synthesis. The scan flop has only an inverted output and each flop feeds
+the next one's scan input directly, so scan_out[i] is scan_in[i] delayed by the chain's length and
+inverted when that length is odd. The flow writes the chain order and lengths with the layout.
