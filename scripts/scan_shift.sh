@@ -6,7 +6,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 chain_file=""
 netlist=""
-work=/var/cache/cordoba_build/sim/scan_shift
+work=$root/build/sim/scan_shift
 
 while getopts "c:n:w:" option; do
     case $option in

@@ -5,7 +5,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=""
-work=/var/cache/cordoba_build/sim/xcheck
+work=$root/build/sim/xcheck
 
 while getopts "r:w:" option; do
     case $option in
