@@ -53,14 +53,23 @@
   "bench": {
     "top": "cordoba_fdb_tb",
     "files": [
+      "tb/fdb_bench_if.sv",
       "tb/fdb_ref_model.sv",
+      "tb/fdb_bench.sv",
       "tb/cordoba_fdb_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=repair",
+      "+test=starve",
+      "+test=core_reset",
+      "+test=evt_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

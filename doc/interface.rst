@@ -404,10 +404,16 @@ A sweep holds a row from the cycle its read reaches the memory to the cycle its 
 reaches the memory. A row write to that row in between makes the sweep read the row again, so
 the sweep never overwrites a newer write.
 
-Bound. An event is accepted at a rising edge of evt_clk. At most 16 cycles later it is in the FIFO
-as seen by the core. It then waits at most for the batch in progress to end, and then for its own
-batch. A sweep needs at most 512 free cycles of its memory (256 reads and 256 write-backs), which
-is 8,192 cycles when the memory is free only one cycle in 16. An event therefore completes within
+Bound. A sweep step uses one free cycle for its read and, when it clears a live bit, one more
+for its write-back. The read data returns two edges after the read and the clear mask is
+registered before the step decides, so a row takes at least 5 cycles, or 7 with a write-back.
+A sweep of a memory that is free in every cycle therefore ends within 256 x 7 = 1,792 cycles.
+With free cycles at most 16 cycles apart, a row needs at most two of them, so a sweep needs at
+most 512 free cycles, which is 8,192 cycles when the memory is free only one cycle in 16.
+
+An event is accepted at a rising edge of evt_clk. At most 16 cycles later it is in the FIFO as
+seen by the core. It then waits at most for the batch in progress to end, and then for its own
+batch. An event therefore completes within
 16,400 core_clk cycles of its acceptance when the crossbar leaves at least one cycle in 16 free of
 group memory accesses and no group row write or read-back is pending. The specification's limit
 is 33,000 cycles.
