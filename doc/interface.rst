@@ -359,7 +359,9 @@ edge 10 of its pipeline. res_hit, res_dest and res_perr are 0.
    * - 31:25
      - 0
    * - 63:32
-     - next row to be read by the sweep of group memory k, in bits [32+8k+7:32+8k]
+     - row that the sweep of group memory k is working on, in bits [32+8k+7:32+8k]. It is the
+       row read or about to be read, and keeps its value until that row's step has ended, its
+       write-back included
    * - 67:64
      - sweep of group memory k has ended, bit 64+k
    * - 79:68
@@ -408,8 +410,9 @@ Bound. A sweep step uses one free cycle for its read and, when it clears a live 
 for its write-back. The read data returns two edges after the read and the clear mask is
 registered before the step decides, so a row takes at least 5 cycles, or 7 with a write-back.
 A sweep of a memory that is free in every cycle therefore ends within 256 x 7 = 1,792 cycles.
-With free cycles at most 16 cycles apart, a row needs at most two of them, so a sweep needs at
-most 512 free cycles, which is 8,192 cycles when the memory is free only one cycle in 16.
+When free cycles are at least 8 cycles apart, a sweep uses exactly one of them for each read and
+one for each write-back. With free cycles at most 16 cycles apart, a row therefore needs at most
+two of them, and a sweep at most 512 free cycles, which is 8,192 cycles when the memory is free only one cycle in 16.
 
 An event is accepted at a rising edge of evt_clk. At most 16 cycles later it is in the FIFO as
 seen by the core. It then waits at most for the batch in progress to end, and then for its own

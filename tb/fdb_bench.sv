@@ -1518,6 +1518,182 @@ package fdb_bench_pkg;
       if (evt_backpressure == 0)
         fail("no back-pressure seen in a burst of 24 events");
       read_back_groups();
+
+      test_held_sweep();
+    endtask
+
+    // Repair sweep held by group lookups
+
+    key_t held_keys[$];
+    int   held_mems[$];
+    int   held_next;
+    bit   held_pending;
+
+    function key_t held_key(int mem);
+      int i = rand_below(held_keys.size());
+      while (held_mems[i] != mem)
+        i = rand_below(held_keys.size());
+      return held_keys[i];
+    endfunction
+
+    task hold(int mem, int cycles);
+      repeat (cycles)
+        send_lookup(held_key(mem), rand_flow());
+    endtask
+
+    function bit leaf_live(int mem, int row, bit [11:0] leaf);
+      return clear_leaf(model.grp_rows[mem][row], leaf) != model.grp_rows[mem][row];
+    endfunction
+
+    // A status read is the only free cycle here, and the lookups go on until its word is back
+    task held_status(int mem, output bit [255:0] word);
+      longint taken;
+      send_status();
+      taken = core_cycle + 1;
+      while (last_status_edge < taken + LATENCY - 1 && core_cycle < taken + LATENCY + 2)
+        hold(mem, 1);
+      word = last_status;
+    endtask
+
+    function void check_held(bit [255:0] word, int mem, int row);
+      if (!word[23] || word[64 + mem] || word[32 + 8*mem +: 8] != row)
+        fail($sformatf("held sweep %0d at row %0d (active %0d, ended %0d), expected row %0d", mem,
+                       word[32 + 8*mem +: 8], word[23], word[64 + mem], row));
+    endfunction
+
+    // One free cycle for each read and each write-back, eight cycles apart
+    task sweep_to(int mem, int row, bit [11:0] leaf);
+      int free_cycles = held_pending;
+      for (int q = held_next; q < row; q++)
+        free_cycles += 1 + leaf_live(mem, q, leaf);
+      repeat (free_cycles) begin
+        send_status();
+        hold(mem, 7);
+      end
+      held_next = row;
+      held_pending = 1'b0;
+    endtask
+
+    task held_read(int mem, int row, bit [11:0] leaf);
+      bit [255:0] word;
+      held_status(mem, word);
+      check_held(word, mem, row);
+      held_next = row + 1;
+      held_pending = leaf_live(mem, row, leaf);
+    endtask
+
+    // The row is written delay cycles after the sweep's read, while its write-back is refused. A
+    // write-back of the old row would bring back the old members.
+    task held_overwrite(int mem, int row, int delay, bit [11:0] leaf);
+      bit [11:0] members[8];
+      longint taken;
+      int place = (row + 3) % 8;
+
+      send_status();
+      taken = core_cycle + 1;
+      hold(mem, delay - 1);
+      for (int m = 0; m < 8; m++)
+        members[m] = (m == place) ? leaf : leaf_pool[24 + rand_below(16)];
+      sw_grp[mem][row] = make_group_row(members, ~(8'd1 << ((row + 5) % 8)), 4'd6);
+      write_grp_row(mem, row);
+      while (last_status_edge < taken + LATENCY - 1 && core_cycle < taken + LATENCY + 2)
+        hold(mem, 1);
+      check_held(last_status, mem, row);
+
+      // Read again in the next free cycle
+      send_status();
+      hold(mem, 7);
+      send_readback(row_bd(12 + mem, row));
+      held_next = row + 1;
+      held_pending = 1'b0;
+    endtask
+
+    // One batch, with the sweep of mem held at each target row and at rows 254 and 255
+    task held_batch(int mem, bit [11:0] leaf, int rows[6], int delays[6]);
+      bit [255:0] word;
+      int polls = 0;
+
+      evt_queue.push_back(leaf);
+      held_status(mem, word);
+      while (!word[23]) begin
+        polls++;
+        if (polls > 40) begin
+          fail($sformatf("no batch for held sweep %0d", mem));
+          finish_run();
+        end
+        held_status(mem, word);
+      end
+
+      // The first active word may come before the batch's first read
+      held_status(mem, word);
+      held_next = word[32 + 8*mem +: 8] + 1;
+      held_pending = leaf_live(mem, held_next - 1, leaf);
+
+      for (int i = 0; i < 6; i++) begin
+        sweep_to(mem, rows[i], leaf);
+        held_overwrite(mem, rows[i], delays[i], leaf);
+      end
+
+      // Last two rows, the write-back of row 255 refused at first
+      sweep_to(mem, 254, leaf);
+      held_read(mem, 254, leaf);
+      sweep_to(mem, 255, leaf);
+      held_read(mem, 255, leaf);
+      hold(mem, 8);
+      wait_all_swept(QUIET);
+
+      for (int i = 0; i < 6; i++)
+        send_readback(row_bd(12 + mem, rows[i]));
+      for (int k = 0; k < 4; k++) begin
+        send_readback(row_bd(12 + k, 254));
+        send_readback(row_bd(12 + k, 255));
+      end
+    endtask
+
+    // Row writes against a sweep that holds the row, in every group memory
+    task test_held_sweep();
+      bit [11:0] leafs[4];
+      bit [11:0] members[8];
+      int rows[6] = '{5, 12, 20, 133, 141, 150};
+      int delays[6] = '{1, 2, 9, 1, 2, 9};
+
+      for (int k = 0; k < 4; k++)
+        leafs[k] = leaf_pool[40 + k];
+
+      // Batch leafs only in the target rows and in rows 254 and 255, which hold all four. Row 254
+      // has bad parity, which the sweep must keep.
+      for (int mem = 0; mem < 4; mem++) begin
+        for (int row = 0; row < 254; row++) begin
+          sw_grp[mem][row] = random_group_row(24, 16);
+          foreach (rows[i])
+            if (rows[i] == row) begin
+              for (int m = 0; m < 8; m++)
+                members[m] = (m == row % 8) ? leafs[mem] : leaf_pool[24 + rand_below(16)];
+              sw_grp[mem][row] = make_group_row(members, 8'hFF, 4'd8);
+            end
+          write_grp_row(mem, row);
+        end
+        for (int row = 254; row < 256; row++) begin
+          for (int m = 0; m < 8; m++)
+            members[m] = (m < 4) ? leafs[(m + mem) % 4] : leaf_pool[24 + rand_below(16)];
+          sw_grp[mem][row] = make_group_row(members, 8'hFF, 4'd8);
+          if (row == 254)
+            sw_grp[mem][row] ^= 128'd1 << 127;
+          write_grp_row(mem, row);
+        end
+      end
+
+      for (int mem = 0; mem < 4; mem++) begin
+        key_t keys[$];
+        build_group_keys(keys, 4, mem, 200, 4);
+        foreach (keys[i]) begin
+          held_keys.push_back(keys[i]);
+          held_mems.push_back(mem);
+        end
+      end
+
+      for (int mem = 0; mem < 4; mem++)
+        held_batch(mem, leafs[mem], rows, delays);
     endtask
 
     // Repair with group memory 0 free only in the reserved slot
