@@ -132,6 +132,10 @@ Each key or result channel's two memories are written by configuration operation
 time, so they share one write-data register. Each group memory has its own, because the four
 sweeps write back different rows in the same cycle.
 
+Size. The first synthesis gave 27,712 logic cells (buffers and ties aside) with SLOTS = 8 and
+27,755 with SLOTS = 4, against the 46,000 first estimated, so the planned size is corrected to
+about 28,000 logic cells. The flops are about 7,700 of them.
+
 Sizing parameter. SLOTS is 8, or 4. Capacity stays 8,192 entries, so 4 slots give 1,024 buckets
 per way, 8 compares and 512 compared bits. With SLOTS = 4 all four key memories of a way are
 still read, and the half that bucket bit 9 does not name is masked. Other values do not divide
@@ -280,7 +284,8 @@ Budgets
      - request 355 ps in, result 400 ps out, events 0.9 ns in and out
      - sign-off
    * - cells
-     - about 46,000 at the first synthesis, 92,000 at most
+     - planned about 46,000; the first synthesis gave 27,712 logic cells (30,257 in all), and the
+       specification's ceiling is 92,000
      - sign-off size
    * - SLVT share
      - at most 35% of cells, planned at most 25% on A0
