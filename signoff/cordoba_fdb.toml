@@ -22,6 +22,13 @@ sdc = ["constraints/cordoba_fdb_func.sdc"]
 name = "shift"
 sdc = ["constraints/cordoba_fdb_shift.sdc"]
 
+# Scan ports in the functional mode, budgeted like the request and result buses
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.4]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

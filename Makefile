@@ -1,0 +1,147 @@
+# Cordoba-FDB physical flow through placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD   ?= build/cordoba_fdb
+THREADS ?= 4
+LOGS    := $(BUILD)/logs
+
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+ORFS_WORK := $(BUILD)/orfs
+ORFS_VARIANT := a0
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cordoba_fdb/$(ORFS_VARIANT)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(ORFS_VARIANT) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+export RTL_FILES
+FUNC_SDC  := constraints/cordoba_fdb_func.sdc
+SHIFT_SDC := constraints/cordoba_fdb_shift.sdc
+COMMON    := flow/load.tcl $(FUNC_SDC)
+
+# Stage inputs
+SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.odb flow/floorplan.tcl flow/pin_order.cfg $(COMMON)
+PDN_INPUTS       := $(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON)
+SCAN_INPUTS      := $(BUILD)/pdn.odb flow/scan.tcl $(COMMON)
+PLACE_INPUTS     := $(BUILD)/scan.odb flow/place.tcl $(COMMON)
+STITCH_INPUTS    := $(BUILD)/place.odb flow/stitch.tcl $(COMMON)
+REPORT_INPUTS    := $(BUILD)/stitch.odb flow/report.tcl flow/image.tcl $(COMMON)
+
+# $(call digest,inputs,extra text): the hash of the inputs' contents and of the extra text
+digest = { cat $(1) | sha256sum; echo '$(2)'; } | sha256sum | cut -d' ' -f1
+
+# $(call staged,name,inputs,target,extra text): run make TARGET unless the stage's stamp holds the
+# hash of its inputs' contents, whatever the files' dates. The hash is taken before the stage runs,
+# so an input edited meanwhile makes it run again.
+define staged
+@digest=$$($(call digest,$(2),$(4))); \
+if [ -f $(BUILD)/$(1).stamp ] && [ "$$digest" = "$$(cat $(BUILD)/$(1).stamp)" ]; then \
+	echo "$(1): up to date"; \
+else \
+	$(MAKE) --no-print-directory $(3) && echo "$$digest" > $(BUILD)/$(1).stamp; \
+fi
+endef
+
+# $(call openroad_stage,name,script): run one stage, log it and note its time
+define openroad_stage
+@mkdir -p $(LOGS)
+@echo "$(1): running flow/$(2)"
+@start=$$SECONDS; \
+if ! BUILD_DIR=$(BUILD) $(OPENROAD) flow/$(2) > $(LOGS)/$(1).log 2>&1; then \
+	tail -30 $(LOGS)/$(1).log; echo "$(1): failed, see $(LOGS)/$(1).log"; exit 1; \
+fi; \
+echo "$(1) $$((SECONDS - start)) s" | tee -a $(LOGS)/times.txt
+endef
+
+.PHONY: ci ci-function xcheck scan-shift synth floorplan pdn scan place stitch report-place ci-flow check-design clean-flow
+
+# The test command of continuous integration
+ci: ci-function ci-flow xcheck scan-shift
+
+# RTL, testbench, coverage and mutants, judged by sign-off
+ci-function:
+	signoff run signoff/cordoba_fdb.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+synth:
+	$(call staged,synth,$(SYNTH_INPUTS),run-synth,$(DONT_USE))
+
+floorplan: synth
+	$(call staged,floorplan,$(FLOORPLAN_INPUTS),run-floorplan)
+
+pdn: floorplan
+	$(call staged,pdn,$(PDN_INPUTS),run-pdn)
+
+scan: pdn
+	$(call staged,scan,$(SCAN_INPUTS),run-scan)
+
+place: scan
+	$(call staged,place,$(PLACE_INPUTS),run-place)
+
+stitch: place
+	$(call staged,stitch,$(STITCH_INPUTS),run-stitch)
+
+report-place: stitch
+	$(call staged,report,$(REPORT_INPUTS),run-report)
+
+.PHONY: run-synth run-floorplan run-pdn run-scan run-place run-stitch run-report
+run-synth:
+	@mkdir -p $(LOGS) $(BUILD)/synth
+	@rm -rf $(ORFS_RESULTS)
+	@echo "synth: running ORFS synthesis"
+	@start=$$SECONDS; \
+	if ! $(ORFS) synth > $(LOGS)/synth.log 2>&1; then tail -30 $(LOGS)/synth.log; exit 1; fi; \
+	echo "synth $$((SECONDS - start)) s" | tee -a $(LOGS)/times.txt
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/1_synth.v
+	@cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth/1_synth.odb
+run-floorplan:
+	$(call openroad_stage,floorplan,floorplan.tcl)
+run-pdn:
+	$(call openroad_stage,pdn,pdn.tcl)
+run-scan:
+	$(call openroad_stage,scan,scan.tcl)
+run-place:
+	$(call openroad_stage,place,place.tcl)
+run-stitch:
+	$(call openroad_stage,stitch,stitch.tcl)
+
+# Reports at 925.9 ps, then setup again at the B0 period of 888.8 ps, then the layout picture
+run-report:
+	$(call openroad_stage,report,report.tcl)
+	@CORE_PERIOD=888.8 BUILD_DIR=$(BUILD) $(OPENROAD) flow/report.tcl > $(LOGS)/report_888.8.log 2>&1 \
+		|| { tail -30 $(LOGS)/report_888.8.log; exit 1; }
+	@BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl \
+		> $(LOGS)/image.log 2>&1 || { tail -30 $(LOGS)/image.log; exit 1; }
+	@grep -h "period\|setup ss\|hold ff\|utilization\|slvt" $(BUILD)/reports/place_925.9.txt $(BUILD)/reports/place_888.8.txt
+
+# Own checks of the placed design against its constraint, floorplan and scan targets
+check-design: stitch
+	@mkdir -p $(LOGS)
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+		FLOW_SDC=$$sdc CHECK_ODB=$(BUILD)/stitch.odb BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_constraints.tcl \
+			> $(LOGS)/check_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
+		grep -A20 "^check" $(LOGS)/check_$$(basename $$sdc .sdc).log; [ $$status -eq 0 ] || exit 1; \
+	done
+	@CHECK_ODB=$(BUILD)/stitch.odb BUILD_DIR=$(BUILD) $(OPENROAD) scripts/check_design.tcl \
+		> $(LOGS)/check_design.log 2>&1; status=$$?; \
+		grep -A10 "^check\|^FAIL\|^warning" $(LOGS)/check_design.log | grep -v "^--\|^\[INFO"; exit $$status
+
+ci-flow: stitch check-design
+	@echo "signoff: early checks on $(BUILD)/stitch.odb"
+	@signoff run signoff/cordoba_fdb.toml --early $(BUILD)/stitch.odb > $(LOGS)/signoff_early.log 2>&1; \
+		status=$$?; tail -5 $(LOGS)/signoff_early.log; exit $$status
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Four-state power-up reset simulation of the RTL
+xcheck:
+	scripts/xcheck.sh
+
+# Scan shift through every chain of the stitched design
+scan-shift: stitch
+	scripts/scan_shift.sh $(BUILD)/stitch.odb

@@ -1,0 +1,94 @@
+Own flow checks against bad inputs
+==================================
+
+
+Each of our own checks was run once on a damaged copy of the placed and stitched design, to see it fail.
+The damage is done in memory by a short Tcl file under tests/cases/, which the check sources after it has
+read the design. ``scripts/test_checks.sh build/cordoba_fdb/stitch.odb`` runs every case against the check
+named in its first line and fails unless that check reports FAIL and exits non-zero.
+
+The design was the A0 RTL as of the placement run of 20 December (35,549 cells after placement, all checks
+passing on it). The undamaged design passed ``make check-design`` in the same state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - What the check printed
+   * - sdc_unmatched_name.tcl: a false path from port ``req_flags``, which does not exist
+     - constraints
+     - ``2 warning(s) while reading the constraints``, ``[WARNING STA-0366] port 'req_flags' not found.``
+   * - sdc_unconstrained_output.tcl: a new output port on a flop output, without output delay
+     - constraints
+     - ``There is 1 output port missing set_output_delay.``, ``There is 1 unconstrained endpoint.``
+   * - macro_overlap.tcl: result memory 9 moved onto result memory 8
+     - macros
+     - ``u_result_w0.u_bank0.u_ram overlaps u_result_w0.u_bank1.u_ram``
+   * - supply_unconnected.tcl: the VDD pin of group memory 12 taken off its net
+     - supplies
+     - ``u_group.u_group_mem0.u_ram/VDD is not on VDD``
+   * - outline_core_shrunk.tcl: the core cut to its north 80 um
+     - outline
+     - ``placed utilization 87.5% is outside 40 to 62%``
+   * - memory_narrow_channel.tcl: key memory 2 moved 2 um west
+     - memory_row
+     - ``channel of 13.000 um, under 15.0``
+   * - memory_orientation.tcl: result memory 8 unmirrored in place
+     - memory_row
+     - ``u_result_w0.u_bank0.u_ram is R0, MY expected``
+   * - keep_out_short_row.tcl: a 10 um row in the channel of key memories 0 and 2
+     - keep_outs
+     - ``row case_row is 9.990 um long``
+   * - pin_north_edge.tcl: req_valid moved to the north edge
+     - pins
+     - ``req_valid is not on the west edge``
+   * - pin_on_m8.tcl: evt_ready moved from M4 to M8
+     - routing_layers
+     - ``pin evt_ready on M8``
+   * - slvt_share.tcl: two RVT cells in five swapped to SLVT
+     - slvt
+     - ``SLVT share 37.4% is over 35.0%``
+   * - chain_broken.tcl: one flop of chain 0 takes SI from scan_en
+     - chains
+     - ``chain 0 does not reach scan_out[0]``, and the flops after the cut are on no chain
+
+
+Two cases were rewritten before this run. Removing rows did not shrink the core, because the database keeps
+the core area apart from its rows, so the outline case now sets a smaller core area. The first orientation
+case moved the memory as well as turning it, and the channel check fired together with the orientation
+check. It now keeps the memory's outline in place.
+
+The first run of the supplies check on the real design found a genuine fault: the buffers added by
+placement and repair had no supply connection, since ``global_connect`` ran only in the grid and scan stages.
+Placement and stitching now end with ``global_connect``, and the check passes.
+
+Not covered by a case: the wire-layer part of the routing-layer check, because the placed design has no
+signal wires yet, and the balance and synchronizer rules of the chain check, which the stitching cannot
+break without editing its script.
+
+Simulation checks
+-----------------
+
+The scan shift (``scripts/scan_shift.sh``) passed on the stitched database of the same placement
+run: 7,701 flops in 9 chains, 1,208 shifts, in about 100 s. It was then run on two damaged copies of
+that netlist, made by editing the written Verilog:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the check printed
+   * - the scan input of flop 500 of chain 3 left unconnected
+     - ``chain 3: FAIL, 948 flops listed, 0 of 261 shifts wrong and 261 unknown at scan_out[3]`` and
+       ``first wrong flop is 500 of 948 ... the link from u_key_w1_h1.s6_rdata[155]$_DFF_P_ is broken``
+   * - the scan input nets of flops 100 and 700 of chain 6 swapped
+     - ``scan_out[6] follows scan_in[6] through 348 flops, not inverted`` and
+       ``scan_shift: FAIL, 1 of 9 chains broken``
+
+The four-state reset run (``scripts/xcheck.sh``) passed on the RTL of commit 68f4b65 in about 5 s.
+On a copy of the RTL without the reset of the res_valid register it printed
+``ERROR: res_valid unknown after core edge 4`` and ``xcheck: FAIL, 25 errors``, and on a copy
+without the reset of the events-swept counter ``res_data has unknown bits after core edge 68`` and
+``xcheck: FAIL, 198 errors``. Both scripts also exit non-zero when the database, the chain file,
+openroad or ``$FLOW_HOME`` is missing.
