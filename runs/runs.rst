@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at SS for setup and at FF for hold,
+in ps. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS 925.9 ps
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-a0, synth-slots4
+     - 68f4b65
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 37,514 and 37,523 (cells and macros)
+     - synthesis.rst
+   * - place-a0
+     - beaa240
+     - placement and stitching
+     - +43.7 (B0: +6.6)
+     - 0
+     - +13.3
+     - 0 (trial)
+     -
+     - core 78,544; cells 5,873.5
+     - placement.rst
