@@ -60,8 +60,16 @@ endef
 
 .PHONY: ci ci-function xcheck scan-shift synth floorplan pdn scan place stitch report-place ci-flow check-design clean-flow
 
-# The test command of continuous integration
-ci: ci-function ci-flow xcheck scan-shift
+# The test command of continuous integration. Every part runs, and the last line counts them.
+CI_PARTS := ci-function ci-flow xcheck scan-shift
+ci:
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # RTL, testbench, coverage and mutants, judged by sign-off
 ci-function:
