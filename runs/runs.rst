@@ -37,3 +37,13 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - core 78,544; cells 5,873.5
      - placement.rst
+   * - function-ci
+     - beaa240
+     - RTL and bench (lock, design, bench, coverage, mutants), then the CI flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci.rst

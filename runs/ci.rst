@@ -1,0 +1,37 @@
+CI on a clean clone
+===================
+
+Run ``function-ci``: ``bash .ci/run`` with an empty HOME on a fresh clone of commit beaa240, on
+this machine, as CI runs it. It took 19 min 55 s of wall time (34 min of CPU).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - sign-off, ``--only lock,design,bench,coverage,mutants``
+     - PARTIAL with design, bench, coverage and mutants passed (lock N/A, since the clone had no
+       locked folder beside it), about 4 minutes
+   * - bench
+     - 8 runs, all BENCH PASS, 37 s; lookups_per_kcycle 937.5, latency_cycles 11,
+       repair_cycles 2,646 (workload) and 16,392 at most (test=starve)
+   * - coverage
+     - lines 100% (462 of 462), branches 99.2% (128 of 129); the one branch not reached is the
+       reset of the second synchronizer flop in rtl/fdb_reset_sync.sv, line 28
+   * - mutants
+     - 30 of 30 caught (1 proved equivalent, 4 set aside by rule), 20 of 20 control mutants
+       caught (3 set aside by rule)
+   * - flow through stitching
+     - synthesis 191 s, floorplan 24 s, grid 29 s, scan swap 29 s, placement and stitching
+       about 6 min
+   * - own checks of the placed design
+     - constraints of both modes, macros, supplies, outline, memory row, keep-outs, pins, routing
+       layers, SLVT share and chains all passed
+   * - ``signoff run --early`` on the stitched database
+     - PARTIAL with placement, exceptions, constrained and sdc passed
+   * - four-state reset run, scan shift
+     - both PASS (7 s and 101 s)
+
+Before this run, the early check had failed on ``sdc``: the functional SDC gives the scan ports
+the request and result budgets, and the specification's limits give no budget for them in the
+functional mode. The sign-off configuration now states that budget for scan_in and scan_out.

@@ -31,11 +31,11 @@ from ideal clocks and the SRAMs' typical-only views, so it is an estimate.
 | Utilization and outline | 50%, 4:1 | 48.5% at the floorplan, 50.2% placed; core 563.76 x 139.32 um (4.05:1) | place-a0, beaa240 |
 | Static IR drop | at most 3% per rail | not yet run | |
 | Cells | about 46,000 planned, 92,000 at most | 27,712 logic cells (30,257 in all) | synth-a0, 68f4b65 |
-| Latency | at most 12 cycles | 11 cycles on every result | function-ci, d7021c7 |
-| Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | function-ci, d7021c7 |
-| Repair | at most 33,000 cycles | 16,392 at most (test=starve), 2,646 in the workload | function-ci, d7021c7 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | function-ci, d7021c7 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | function-ci, d7021c7 |
+| Latency | at most 12 cycles | 11 cycles on every result | function-ci, beaa240 |
+| Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | function-ci, beaa240 |
+| Repair | at most 33,000 cycles | 16,392 at most (test=starve), 2,646 in the workload | function-ci, beaa240 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | function-ci, beaa240 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | function-ci, beaa240 |
 
 ## Layout of the repository
 
