@@ -12,9 +12,12 @@ block is one flat level, `cordoba_fdb`, on ASAP7: revision A0 at 1.08 GHz, and r
 
 ## Status
 
-Not signed off. The RTL, the testbench and the flow through placement are done, and the placed
-design meets setup at both clocks with ideal clocks. The clock tree, routing, GDS and the whole
-sign-off run are the next work. Every open item is in `signoff/pending` or listed below.
+Not signed off. The RTL, the testbench (with coverage and mutants) and the flow through placement
+and scan stitching are done and run in CI, and the placed design meets setup at both clocks with
+ideal clocks. The clock tree and post-tree repair have run once; global routing, detailed routing,
+GDS and the first whole sign-off run are the next work, so no whole `signoff run` has been made yet
+and `signoff/pending` is still empty. The RTL is not frozen yet, because the routed timing may
+still call for RTL changes.
 
 ## Targets
 
