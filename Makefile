@@ -153,3 +153,13 @@ xcheck:
 # Scan shift through every chain of the stitched design
 scan-shift: stitch
 	scripts/scan_shift.sh $(BUILD)/stitch.odb
+
+# Clock tree, repair, routing, fill and GDS
+include flow/backend.mk
+
+# The whole sign-off of A0 from a clean checkout, with the project's own checks of the final design
+.PHONY: signoff
+signoff: finish
+	scripts/scan_shift.sh -c $(BUILD)/chains.txt $(BUILD)/final/6_final.odb
+	scripts/xcheck.sh
+	signoff run signoff/cordoba_fdb.toml --out build/signoff/cordoba_fdb
