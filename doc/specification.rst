@@ -170,7 +170,14 @@ its height, so the outline is 4:1 with the long axis east-west. Utilization is c
 standard cells plus macros over the core area, and starts at 50%. With A_cells of standard-cell
 area, the core area is 2 (33,580 + A_cells) um2, the core width twice the square root of that
 area, and the height a quarter of the width. For example, 6,000 um2 of cells give a core of
-562.7 x 140.7 um. The figures of the first synthesis are in the run records.
+562.7 x 140.7 um.
+
+The first synthesis gave 4,491 um2 of cells, for which 50% at 4:1 would be a 551.9 x 138.0 um
+core. The macro row below needs 30 + 4 x (2 x 33.25 + 15) + 4 x (2 x 16.72 + 15) + 7 x 2 =
+563.76 um, so the row sets the width. The core is 563.760 x 139.320 um (a height that puts the
+memories' M4 pins on tracks when they are flush with the north edge), the die 565.920 x
+141.480 um, and utilization starts at 48.5% and is 50.2% after placement. The run records give
+the figures of each run.
 
 The 16 macros cannot stack in 141 um, so they stand in one row flush with the north core edge.
 Their pins face each other in pairs across a channel, and pairs stand back to back about 1 um
