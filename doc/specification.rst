@@ -180,8 +180,8 @@ memories' M4 pins on tracks when they are flush with the north edge), the die 56
 the figures of each run.
 
 The 16 macros cannot stack in 141 um, so they stand in one row flush with the north core edge.
-Their pins face each other in pairs across a channel, and pairs stand back to back about 1 um
-apart. A logic strip of the full width runs along the south edge (56.7 um at the example size)
+Their pins face each other in pairs across a channel, and pairs stand back to back 2 um apart,
+a 1 um halo on each macro. A logic strip of the full width runs along the south edge (56.7 um at the example size)
 and carries the east-west buses.
 
 .. list-table::
@@ -202,8 +202,8 @@ and carries the east-west buses.
      - event FIFO and its synchronizers, the only evt_clk logic
 
 Channel width. Four key pairs take 4 x 66.5 um of macro and four small pairs 4 x 33.44 um. With
-the 30 um west region and seven 1 um gaps between pairs, the eight channels share W - 436.8 um,
-which is 15.7 um each at the example width. A channel must stay at least 15 um wide, because
+the 30 um west region and seven 2 um gaps between pairs, the eight channels share W - 443.76 um,
+which is 15.0 um each in the 563.76 um core. A channel must stay at least 15 um wide, because
 shorter rows beside a macro get no tap cell. The channel width is the first figure checked
 against the real core.
 
