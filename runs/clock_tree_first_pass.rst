@@ -63,8 +63,12 @@ Global route. The router's final congestion report gave no overflow on any layer
 With the global-route parasitics, setup at SS fell to -37.2 ps on 86 endpoints
 (``u_key_w1_h1.s6_half_parity``, ``u_readback.s7_data``, ``u_key_w1_h1.s4_addr0``), and hold
 repair at global route started from -36 ps and about -17.9 ns of TNS on SRAM inputs. That repair
-was still running, 2,500 buffers later, when this record was written, with TNS at -5.0 ns and
-the worst hold endpoint ``u_group.u_group_mem3.u_ram/addr_in[2]`` stuck at -33.6 ps.
+stopped converging: after about 4,100 more buffers and 1,380 iterations its TNS stood at
+-671 ps for the last 140 iterations, while the worst hold endpoint
+``u_group.u_group_mem3.u_ram/addr_in[2]`` stayed at -33.6 ps from the start. It was still running
+when this record was written and was not used. Why that endpoint does not move was not found;
+the group memories' address pins are driven from edge-7 pin registers whose setup is also tight,
+which may leave hold repair no legal buffer there.
 
 Diagnosis. The insertion delay is high because every sink hangs on one flat tree from the west
 edge, and the two east key channels' late sinks make skew that repair then pays for with hold

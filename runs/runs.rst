@@ -49,7 +49,7 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - ci.rst
    * - cts-a0-1
      - the commit of its record
-     - clock tree, repair, global route (hold repair still running)
+     - clock tree, repair, global route (hold repair at global route did not converge)
      - +40.5 after repair; -37.2 at global route
      - 0 after repair
      - +7.2 after repair; -33.6 at global route
