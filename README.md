@@ -14,8 +14,9 @@ block is one flat level, `cordoba_fdb`, on ASAP7: revision A0 at 1.08 GHz, and r
 
 Not signed off. The RTL, the testbench (with coverage and mutants) and the flow through placement
 and scan stitching are done and run in CI, and the placed design meets setup at both clocks with
-ideal clocks. The clock tree and post-tree repair have run once; global routing, detailed routing,
-GDS and the first whole sign-off run are the next work, so no whole `signoff run` has been made yet
+ideal clocks. The clock tree, post-tree repair and a global route (no overflow) have run once, and hold
+repair at global route did not converge; detailed routing, GDS and the first whole sign-off run
+are the next work, so no whole `signoff run` has been made yet
 and `signoff/pending` is still empty. The RTL is not frozen yet, because the routed timing may
 still call for RTL changes.
 
@@ -29,6 +30,8 @@ from ideal clocks and the SRAMs' typical-only views, so it is an estimate.
 | A0 setup slack at SS, 925.9 ps | at least 0 | +43.7 ps placed (estimate) | place-a0, beaa240 |
 | A0 hold slack at FF | at least 0 | +13.3 ps placed, ideal clocks (estimate) | place-a0, beaa240 |
 | B0 setup slack at SS, 888.8 ps | at least 0 | +6.6 ps placed (estimate) | place-a0, beaa240 |
+| After the clock tree and repair, SS setup and FF hold | at least 0 | +40.5 ps and +7.2 ps (estimate); -37.2 ps setup at global route | cts-a0-1, b51ffab |
+| Clock insertion and skew within a cluster | 300 ps and 30 ps planned | about 615 ps; 22 to 104 ps | cts-a0-1, b51ffab |
 | Routed timing, both modes and corners | at least 0 | not yet routed | |
 | SLVT share | at most 35% (25% planned on A0) | 8.8% of cells | place-a0, beaa240 |
 | Utilization and outline | 50%, 4:1 | 48.5% at the floorplan, 50.2% placed; core 563.76 x 139.32 um (4.05:1) | place-a0, beaa240 |
