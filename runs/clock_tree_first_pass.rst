@@ -3,7 +3,7 @@ Clock tree and post-tree repair, first pass
 
 Run ``cts-a0-1``: the stages ``cts``, ``repair`` and ``groute`` of flow/backend.mk on the stitched
 database of run ``place-a0`` (commit beaa240 for the stages through stitching). The back-end
-scripts are those of the commit that adds this record. Timing is at SS and FF with the SDC
+scripts are those of commit b51ffab. Timing is at SS and FF with the SDC
 re-sourced after the tree, so the port budgets count from the tree's mean arrival. The SRAMs have
 typical-only views, so every slack here is an estimate.
 

@@ -48,7 +48,7 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - ci.rst
    * - cts-a0-1
-     - the commit of its record
+     - b51ffab
      - clock tree, repair, global route (hold repair at global route did not converge)
      - +40.5 after repair; -37.2 at global route
      - 0 after repair
