@@ -163,3 +163,8 @@ signoff: finish
 	scripts/scan_shift.sh -c $(BUILD)/chains.txt $(BUILD)/final/6_final.odb
 	scripts/xcheck.sh
 	signoff run signoff/cordoba_fdb.toml --out build/signoff/cordoba_fdb
+
+# Supply feed points for the [power] table of the sign-off configuration
+.PHONY: feed-points
+feed-points: pdn
+	@FEED_ODB=$(BUILD)/pdn.odb $(OPENROAD) scripts/feed_points.tcl | sed -n '/^sources\./,/^\]/p'

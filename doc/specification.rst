@@ -255,8 +255,18 @@ joined by M5 straps to its M4 supply pins.
 
 The SRAMs draw 8 x 6 mW + 8 x 3.5 mW = 76 mW, taken from the specification, and the logic an
 estimated 30 to 50 mW, so about 110 to 130 mW in all, or up to 185 mA from 0.70 V at the
-typical corner. The static drop must stay within 3% on each rail (21 mV at 0.70 V). It is judged
-with feed points where the chip's grid lands on the M9 pins, not along the whole pin.
+typical corner. The static drop must stay within 3% on each rail (21 mV at 0.70 V). This is the
+block's share from its M9 pins down, and the chip's own drop above the pins comes on top.
+
+The drop is judged from feed points where the chip's grid lands on the M9 pins, not along the
+whole pin. The M9 pins are straps 1.6 um wide, one VDD and one VSS strap every 43.2 um, 13 of
+each. We take the chip's grid over the block to be horizontal straps on the pad layer, one pair
+over each half of the block, centred at a quarter and at three quarters of the die height (y =
+35.37 um and 106.11 um). Each crossing with a pin of the same rail is one feed point, so each rail
+is fed at 26 points. The east 35 um of the core has no M9 strap and is fed along the M8 straps.
+The points stand in the sign-off configuration's power table, printed from the grid by
+``make feed-points``. A chip grid with fewer crossings over the block raises the drop, so the
+crossings must be agreed at integration.
 
 Test
 ----

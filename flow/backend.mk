@@ -17,7 +17,8 @@ REPAIR_INPUTS  = $(BUILD)/cts.odb flow/repair.tcl flow/shift_hold.tcl scripts/cl
 	$(SHIFT_SDC) $(BACKEND_COMMON)
 GROUTE_INPUTS  = $(BUILD)/repair.odb flow/groute.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS  = $(BUILD)/groute.odb flow/droute.tcl $(BACKEND_COMMON)
-FINISH_INPUTS  = $(BUILD)/droute.odb flow/finish.tcl flow/route_report.tcl flow/route_image.tcl \
+ECO_INPUTS     = $(BUILD)/droute.odb flow/extract.tcl flow/eco.tcl $(BACKEND_COMMON)
+FINISH_INPUTS  = $(BUILD)/eco.odb flow/finish.tcl flow/route_report.tcl flow/route_image.tcl \
 	scripts/clock_report.tcl $(BACKEND_COMMON)
 
 # GDS: the platform's layer map (in its KLayout technology) and the cells' own layouts
@@ -33,7 +34,7 @@ define clock_report
 	|| { tail -30 $(LOGS)/clock_$(basename $(notdir $(1)))_$(2).log; exit 1; }
 endef
 
-.PHONY: cts repair groute droute finish
+.PHONY: cts repair groute droute eco finish
 
 cts: stitch
 	$(call staged,cts,$(CTS_INPUTS),$(backend_make) run-cts)
@@ -44,13 +45,19 @@ repair: cts
 groute: repair
 	$(call staged,groute,$(GROUTE_INPUTS),$(backend_make) run-groute)
 
-droute: groute
-	$(call staged,droute,$(DROUTE_INPUTS),$(backend_make) run-droute)
+# Detailed routing runs at a fixed 8 threads, since its result depends on the thread count.
+ROUTE_THREADS := 8
 
-finish: droute
+droute: groute
+	$(call staged,droute,$(DROUTE_INPUTS),$(backend_make) THREADS=$(ROUTE_THREADS) run-droute)
+
+eco: droute
+	$(call staged,eco,$(ECO_INPUTS),$(backend_make) THREADS=$(ROUTE_THREADS) run-eco)
+
+finish: eco
 	$(call staged,finish,$(FINISH_INPUTS),$(backend_make) run-finish)
 
-.PHONY: run-cts run-repair run-groute run-droute run-finish
+.PHONY: run-cts run-repair run-groute run-droute run-eco run-finish
 
 run-cts:
 	$(call openroad_stage,cts,cts.tcl)
@@ -71,6 +78,13 @@ run-groute:
 run-droute:
 	$(call openroad_stage,droute,droute.tcl)
 	@cat $(BUILD)/reports/droute.txt
+
+# Timing ECO on the extracted routed database
+run-eco: export EXTRACT_DB = droute
+run-eco:
+	$(call openroad_stage,extract_droute,extract.tcl)
+	$(call openroad_stage,eco,eco.tcl)
+	@cat $(BUILD)/reports/eco_before.txt $(BUILD)/reports/eco.txt
 
 # Final database, GDS, then the routed reports at 925.9 ps and at the B0 period of 888.8 ps
 run-finish:

@@ -8,15 +8,13 @@ set_stage_rules
 file mkdir $build_dir/reports
 tee -variable route_log [list detailed_route \
     -output_drc $build_dir/reports/droute_drc.rpt \
-    -output_maze $build_dir/reports/droute_maze.log \
-    -top_routing_layer M7 \
     -verbose 1]
 
 # Antennas, in case a rule ever applies
 set antenna_nets [check_antennas -report_file $build_dir/reports/droute_antennas.rpt]
 if {$antenna_nets} {
     repair_antennas -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $build_dir/reports/droute_drc.rpt -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build_dir/reports/droute_drc.rpt -verbose 1
     set antenna_nets [check_antennas -report_file $build_dir/reports/droute_antennas.rpt]
 }
 

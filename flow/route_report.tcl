@@ -21,7 +21,7 @@ set period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 925.9
 
 # Router violations from the last iteration
 set violations unknown
-set route_log [open $build_dir/logs/droute.log]
+set route_log [open $build_dir/logs/eco.log]
 foreach line [split [read $route_log] \n] {
     regexp {Number of violations = (\d+)} $line -> violations
 }
