@@ -92,3 +92,12 @@ On a copy of the RTL without the reset of the res_valid register it printed
 without the reset of the events-swept counter ``res_data has unknown bits after core edge 68`` and
 ``xcheck: FAIL, 198 errors``. Both scripts also exit non-zero when the database, the chain file,
 openroad or ``$FLOW_HOME`` is missing.
+
+Clock check
+-----------
+
+``scripts/check_clock.tcl`` holds each cluster's mean insertion delay and skew from the clock report
+to the plan's 300 ps and 30 ps. On the report of the repair stage of run cts-a0-1 it failed on both,
+as it should (every cluster over 300 ps, six over 30 ps of skew). On tests/cases/clock_report_unparsed.txt,
+a cluster table with letters for figures, it stopped with ``unparsed line 'west region 12 a b c d'``,
+and on a missing report with ``couldn't open``, both with a non-zero exit.
