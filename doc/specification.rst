@@ -323,6 +323,25 @@ Budgets
      - at most 33,000 cycles from an event's acceptance
      - bench figure
 
+Revisions and RTL freeze
+------------------------
+
+The RTL of revision A0 is frozen at commit 68f4b65, the last commit that changed rtl/. The
+stages that bound timing after global routing (the key compare at edge 6, the read-back merge at
+edge 7 and the address fan-out at edge 4) miss by less than 40 ps, which sizing and threshold
+swaps can recover, so none of them needs another register or a new split. Any later RTL change
+needs a reason from a report, a review or a failing test, and is listed here with that reason.
+
+One such change is already known. Sign-off's comparison of the final netlist with the RTL cannot
+prove the 12 destination registers of edge 10, because synthesis ties off four mask registers of
+the member select that are always 1 (bit c-1 of the mask for a count c that is a power of two),
+and random cycles never reach a group lookup. Writing those mask bits as constants in the RTL is
+expected to close the proof. Until then the item stands in the pending list.
+
+Revision B0 keeps A0's RTL, floorplan, macros, pins, grid and clock tree. Its timing ECO only
+resizes, swaps threshold voltages and adds buffers, on at most 5% of the instances, and adds no
+flop.
+
 Not in this design
 ------------------
 

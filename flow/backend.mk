@@ -8,6 +8,9 @@ backend_makefile := $(lastword $(MAKEFILE_LIST))
 backend_make = -f $(firstword $(MAKEFILE_LIST)) -f $(backend_makefile)
 
 ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# The finish stage takes the ECO's database, or with FINISH_FROM=droute the routed one as it is
+FINISH_FROM ?= eco
 FINAL = $(BUILD)/final
 
 # Stage inputs
@@ -18,7 +21,7 @@ REPAIR_INPUTS  = $(BUILD)/cts.odb flow/repair.tcl flow/shift_hold.tcl scripts/cl
 GROUTE_INPUTS  = $(BUILD)/repair.odb flow/groute.tcl $(BACKEND_COMMON)
 DROUTE_INPUTS  = $(BUILD)/groute.odb flow/droute.tcl $(BACKEND_COMMON)
 ECO_INPUTS     = $(BUILD)/droute.odb flow/extract.tcl flow/eco.tcl $(BACKEND_COMMON)
-FINISH_INPUTS  = $(BUILD)/eco.odb flow/finish.tcl flow/route_report.tcl flow/route_image.tcl \
+FINISH_INPUTS  = $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/route_report.tcl flow/route_image.tcl \
 	scripts/clock_report.tcl $(BACKEND_COMMON)
 
 # GDS: the platform's layer map (in its KLayout technology) and the cells' own layouts
@@ -54,8 +57,8 @@ droute: groute
 eco: droute
 	$(call staged,eco,$(ECO_INPUTS),$(backend_make) THREADS=$(ROUTE_THREADS) run-eco)
 
-finish: eco
-	$(call staged,finish,$(FINISH_INPUTS),$(backend_make) run-finish)
+finish: $(FINISH_FROM)
+	$(call staged,finish,$(FINISH_INPUTS),$(backend_make) run-finish,$(FINISH_FROM))
 
 .PHONY: run-cts run-repair run-groute run-droute run-eco run-finish
 
@@ -87,6 +90,7 @@ run-eco:
 	@cat $(BUILD)/reports/eco_before.txt $(BUILD)/reports/eco.txt
 
 # Final database, GDS, then the routed reports at 925.9 ps and at the B0 period of 888.8 ps
+run-finish: export FINISH_DB = $(FINISH_FROM)
 run-finish:
 	@rm -rf $(FINAL)
 	$(call openroad_stage,finish,finish.tcl)

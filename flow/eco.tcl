@@ -46,6 +46,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Global route
+# The database holds the guides but not the router's own state, which its incremental mode needs,
+# so the design is routed globally once more, as in the global route stage. Nets that keep their
+# wires are not routed again in detail.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route
 global_route -start_incremental
 
 # Setup, then hold

@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 read_libraries
-read_db $build_dir/eco.odb
+read_db $build_dir/$::env(FINISH_DB).odb
 set_stage_rules
 
 # Fill

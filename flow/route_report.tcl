@@ -19,9 +19,9 @@ foreach corner {ss ff} {
 
 set period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 925.9}]
 
-# Router violations from the last iteration
+# Router violations from the last iteration of the stage that routed last
 set violations unknown
-set route_log [open $build_dir/logs/eco.log]
+set route_log [open $build_dir/logs/$::env(FINISH_DB).log]
 foreach line [split [read $route_log] \n] {
     regexp {Number of violations = (\d+)} $line -> violations
 }
