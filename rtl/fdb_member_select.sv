@@ -13,8 +13,8 @@ module fdb_member_select (
   output logic [11:0]  dest
 );
 
-  logic [7:0][7:0] upper_mask_next;
-  logic [7:0][7:0] upper_mask_q;
+  logic [7:0][6:0] lower_mask_next;
+  logic [7:0][6:0] lower_mask_q;
   logic [7:0]      count_next;
   logic [7:0]      count_q;
   logic [7:0]      upper_mask;
@@ -25,16 +25,18 @@ module fdb_member_select (
   logic [7:0]      first_upper;
   logic [7:0]      first;
 
-  // Edge 9, entry c-1 serves count c
+  // Edge 9, entry c-1 serves count c. Bit c-1 of each mask is always set, since M mod c is
+  // below c, so only the bits under it are stored. A stored constant 1 would be removed by
+  // synthesis and leave the RTL with a register that the netlist lacks.
   for (genvar c = 1; c <= 8; c++) begin : g_mask
-    localparam logic [7:0] BELOW_COUNT = 8'((1 << c) - 1);
+    localparam logic [6:0] BELOW_TOP = 7'((1 << (c - 1)) - 1);
 
-    assign upper_mask_next[c-1] = BELOW_COUNT & (8'hff << member_index[3*(c-1) +: 3]);
+    assign lower_mask_next[c-1] = BELOW_TOP & (7'h7f << member_index[3*(c-1) +: 3]);
     assign count_next[c-1] = group && row_count == c;
   end
 
   always_ff @(posedge row_clk) begin
-    upper_mask_q <= upper_mask_next;
+    lower_mask_q <= lower_mask_next;
   end
 
   // The count one-hot stays zero for every other request and for a count of 0 or above 8,
@@ -47,7 +49,7 @@ module fdb_member_select (
   always_comb begin
     upper_mask = 8'd0;
     for (int c = 0; c < 8; c++) begin
-      upper_mask = upper_mask | ({8{count_q[c]}} & upper_mask_q[c]);
+      upper_mask = upper_mask | ({8{count_q[c]}} & ({1'b0, lower_mask_q[c]} | 8'(1 << c)));
     end
   end
 
