@@ -326,17 +326,18 @@ Budgets
 Revisions and RTL freeze
 ------------------------
 
-The RTL of revision A0 is frozen at commit 68f4b65, the last commit that changed rtl/. The
+The RTL of revision A0 is frozen at commit 0b34845, the last commit that changed rtl/. The
 stages that bound timing after global routing (the key compare at edge 6, the read-back merge at
 edge 7 and the address fan-out at edge 4) miss by less than 40 ps, which sizing and threshold
 swaps can recover, so none of them needs another register or a new split. Any later RTL change
 needs a reason from a report, a review or a failing test, and is listed here with that reason.
 
-One such change is already known. Sign-off's comparison of the final netlist with the RTL cannot
-prove the 12 destination registers of edge 10, because synthesis ties off four mask registers of
-the member select that are always 1 (bit c-1 of the mask for a count c that is a power of two),
-and random cycles never reach a group lookup. Writing those mask bits as constants in the RTL is
-expected to close the proof. Until then the item stands in the pending list.
+The last change before the freeze came from sign-off's comparison of the netlist with the RTL,
+which could not prove the 12 destination registers of edge 10. Synthesis had removed four mask
+registers of the member select that always hold 1 (bit c-1 of the mask for a count c that is a
+power of two), so the RTL had registers that the netlist lacked. The member select now stores
+only the bits below c-1 and sets bit c-1 as a constant. The comparison then passed on the stitched
+database.
 
 Revision B0 keeps A0's RTL, floorplan, macros, pins, grid and clock tree. Its timing ECO only
 resizes, swaps threshold voltages and adds buffers, on at most 5% of the instances, and adds no
