@@ -162,9 +162,10 @@ VIEWS = $(BUILD)/views
 .PHONY: views
 views: finish
 	@mkdir -p $(VIEWS)
-	$(foreach corner,ss ff,@FLOW_CORNERS=$(corner) BUILD_DIR=$(BUILD) $(OPENROAD) flow/views.tcl \
-		> $(LOGS)/views_$(corner).log 2>&1 || { tail -30 $(LOGS)/views_$(corner).log; exit 1; }
-	)
+	@for corner in ss ff; do \
+		FLOW_CORNERS=$$corner BUILD_DIR=$(BUILD) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
 	@cp $(BUILD)/final/6_final.gds $(VIEWS)/cordoba_fdb.gds
 	@cp $(BUILD)/final/6_final.spef $(VIEWS)/cordoba_fdb.spef
 	@cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/

@@ -113,13 +113,14 @@ foreach net {VDD VSS} {
 }
 result supplies $problems
 
-# Outline and utilization. The core is 4:1 unless the memory row needs more width, in which case
+# Outline and utilization, fill and decap cells apart. The core is 4:1 unless the memory row needs more width, in which case
 # the channels stand at their minimum.
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
@@ -284,15 +285,22 @@ foreach bterm [$block getBTerms] {
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && ([$layer getRoutingLevel] > $highest || [$layer getRoutingLevel] < $lowest && [$layer getRoutingLevel] > 0)} {
-            lappend problems "net [$net getName] on [$layer getName]"
-            break
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set outside ""
+    while {$outside eq "" && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set level [[$shape cget -layer] getRoutingLevel]
+            if {$level > $highest || ($level > 0 && $level < $lowest)} {
+                set outside [[$shape cget -layer] getName]
+                break
+            }
         }
+    }
+    if {$outside ne ""} {
+        lappend problems "net [$net getName] on $outside"
     }
 }
 result routing_layers $problems "($bottom_layer to $top_layer)"
@@ -302,7 +310,7 @@ set total 0
 set slvt 0
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {[string match TAPCELL* $name]} continue
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
     incr total
     if {[string match *_SL $name]} {
         incr slvt
