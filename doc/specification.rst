@@ -251,7 +251,8 @@ Power
 
 Standard-cell rails are on M1 and M2. Straps run on M5 and M6 over the core, and a mesh on M8 and
 M9 carries the supply to the block's supply pins on M9. Signals never use M8 or M9. Each macro is
-joined by M5 straps to its M4 supply pins.
+joined by M5 straps to its M4 supply pins. The core's M5 straps stop 0.2 um short of the memories,
+so that they still reach the top rail of the rows under the memory row.
 
 The SRAMs draw 8 x 6 mW + 8 x 3.5 mW = 76 mW, taken from the specification, and the logic an
 estimated 30 to 50 mW, so about 110 to 130 mW in all, or up to 185 mA from 0.70 V at the
@@ -259,14 +260,18 @@ typical corner. The static drop must stay within 3% on each rail (21 mV at 0.70 
 block's share from its M9 pins down, and the chip's own drop above the pins comes on top.
 
 The drop is judged from feed points where the chip's grid lands on the M9 pins, not along the
-whole pin. The M9 pins are straps 1.6 um wide, one VDD and one VSS strap every 43.2 um, 13 of
-each. We take the chip's grid over the block to be horizontal straps on the pad layer, one pair
-over each half of the block, centred at a quarter and at three quarters of the die height (y =
-35.37 um and 106.11 um). Each crossing with a pin of the same rail is one feed point, so each rail
-is fed at 26 points. The east 35 um of the core has no M9 strap and is fed along the M8 straps.
-The points stand in the sign-off configuration's power table, printed from the grid by
-``make feed-points``. A chip grid with fewer crossings over the block raises the drop, so the
-crossings must be agreed at integration.
+whole pin. The M9 pins are straps 2.0 um wide (the layer's widest), one VDD and one VSS strap every
+10.8 um, 52 of each. We take the chip's grid over the block to be horizontal straps on the pad
+layer, one pair over each half of the block, centred at a quarter and at three quarters of the
+die height (y = 35.37 um and 106.11 um). Each crossing with a pin of the same rail is one feed
+point, so each rail is fed at 104 points. The points stand in the sign-off configuration's power
+table, printed from the grid by ``make feed-points``. A chip grid with fewer crossings over the
+block raises the drop, so the crossings must be agreed at integration.
+
+M8 and M9 are as resistive as M7 in ASAP7 (0.4 ohm a square), so the mesh must be dense. A first
+mesh of 1.6 um straps every 43.2 um on M9 and every 27 um on M8 dropped 5.8% on each rail in the
+first routed run, most of it along the M9 straps next to each feed point. The present mesh has
+2.0 um straps every 10.8 um on M9 and every 9.0 um on M8, about four times the metal.
 
 Test
 ----

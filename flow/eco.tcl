@@ -54,6 +54,186 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route
 global_route -start_incremental
 
+# Long nets
+# A few nets reach loads far from their driver, and the routed wire then gives slews over the
+# limits: clock pins of registers over the 60 ps at the typical corner that sign-off allows (65 ps
+# is taken at the slow corner here), and data pins over Liberty's 320 ps (300 ps here). The
+# global-route estimate that repair_design uses does not see most of them. The far loads of each
+# such net get a repeater of their own, halfway from the driver to their centre, one for each
+# group of loads that lie close together.
+set dbu [$block getDbUnitsPerMicron]
+set split_index 0
+proc split_far_loads {name buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet $name]
+    if {[$net getFirstOutput] eq "NULL"} return
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) > 40 * $dbu} {
+            lappend loads [list $x $y [$iterm getName]]
+        }
+    }
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index 0 $loads] {
+        if {[llength $group] && [lindex $load 0] - [lindex $group end 0] > 30 * $dbu} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    foreach group $groups {
+        set x 0
+        set y 0
+        set pins {}
+        foreach load $group {
+            set x [expr {$x + [lindex $load 0]}]
+            set y [expr {$y + [lindex $load 1]}]
+            lappend pins [get_pins [lindex $load 2]]
+        }
+        set location [list [expr {($x / double([llength $group]) + $driver_x) / 2 / $dbu}] \
+            [expr {($y / double([llength $group]) + $driver_y) / 2 / $dbu}]]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location $location \
+            -buffer_name eco_split_$::split_index -net_name eco_split_$::split_index
+        puts "long net $name: [llength $pins] loads behind eco_split_$::split_index"
+        incr ::split_index
+    }
+}
+
+set clock_nets [dict create]
+set data_nets [dict create]
+foreach pin [get_pins */*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < 65.0} continue
+    set cell [get_cells -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name [[sta::sta_to_db_net $net] getName]
+    if {[get_property $pin is_register_clock]} {
+        if {[get_full_name $pin] eq "[get_full_name $cell]/CLK" && ![string match ICG* [get_property $cell ref_name]]} {
+            dict set clock_nets $name 1
+        }
+    } elseif {$slew > 300.0} {
+        dict set data_nets $name 1
+    }
+}
+foreach name [dict keys $clock_nets] {
+    split_far_loads $name BUFx12_ASAP7_75t_R
+}
+foreach name [dict keys $data_nets] {
+    split_far_loads $name BUFx6f_ASAP7_75t_R
+}
+
+# Port registers
+# Sign-off wants every register at a port within 5% of the period of their mean clock arrival. A
+# register outside 35 ps of it moves to the nearest leaf net of the same clock gate that serves
+# other port registers near the mean. The gate is found by tracing buffers up from the leaf.
+proc clock_gate_of {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Registers reached from the request and scan inputs, or driving the result and scan outputs,
+# through buffers and inverters only
+proc port_registers_of {ports} {
+    set registers {}
+    foreach bterm $ports {
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] || [string match DFF* $master]} {
+                    lappend registers [$inst getName]
+                } elseif {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && \
+                          ([string match BUF* $master] || [string match INV* $master])} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && \
+                          ([string match BUF* $master] || [string match INV* $master])} {
+                    lappend nets [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[string match req_* [$bterm getName]] || [string match res_* [$bterm getName]] || \
+        [string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        lappend ports $bterm
+    }
+}
+set port_registers [dict create]
+foreach name [port_registers_of $ports] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || [get_full_name [lindex [get_property $clock_pin clocks] 0]] ne "core_clk"} continue
+    dict set port_registers $name [get_property $clock_pin arrival_max_rise]
+}
+set arrivals [dict values $port_registers]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "port registers: %d on core_clk, mean clock arrival %.1f ps" [llength $arrivals] $mean]
+set targets {}
+dict for {cell arrival} $port_registers {
+    if {abs($arrival - $mean) < 10.0} {
+        set net [[[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK] getNet]
+        lappend targets [list $net [clock_gate_of $net] [[$net getFirstOutput] getInst]]
+    }
+}
+set moved [dict create]
+dict for {cell arrival} $port_registers {
+    if {abs($arrival - $mean) < 35.0} continue
+    set inst [sta::sta_to_db_inst [get_cells $cell]]
+    set clock_iterm [$inst findITerm CLK]
+    set gate [clock_gate_of [$clock_iterm getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance [expr {120 * $dbu}]
+    foreach target [lsort -unique $targets] {
+        lassign $target net target_gate driver
+        if {$target_gate ne $gate || $net eq [$clock_iterm getNet]} continue
+        if {[dict exists $moved [$net getName]] && [dict get $moved [$net getName]] >= 4} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "port register %s: %.1f ps from the mean, no leaf within 120 um" $cell [expr {$arrival - $mean}]]
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict incr moved [$best getName]
+    puts [format "port register %s: %.1f ps from the mean, moved to %s" $cell [expr {$arrival - $mean}] [$best getName]]
+}
+
+# Slew and capacitance
+repair_design
+
 # Setup, then hold
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
@@ -61,7 +241,6 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
 # Hold by hand
 # repair_timing -hold leaves a few endpoints in every round, so these get delay buffers at the
 # pin, where setup allows.
-set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_R
 set delay_step 12.0
 set delay_index 0
