@@ -305,11 +305,62 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 global_connect
 
-tee -variable route_log [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
+# Detailed route
+# The router can stop on a pin that it cannot reach past the kept wires around it (DRT-1231). Each
+# such pin's cell and the cells beside it in its row then lose the wires of all their nets, and
+# the router runs again.
+proc free_cell_neighbourhood {inst_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no cell $inst_name"
+    }
+    set box [$inst getBBox]
+    set freed 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < [$box xMin] - 2 * $dbu || \
+            [$other_box xMin] > [$box xMax] + 2 * $dbu} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr freed
+            }
+        }
+    }
+    return $freed
+}
+
+set route_log_file $build_dir/logs/eco.log
+for {set attempt 1} {1} {incr attempt} {
+    set log_start [file size $route_log_file]
+    if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} break
+    flush stdout
+    set log [open $route_log_file]
+    seek $log $log_start
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt == 4 || ![llength $pins]} {
+        error "detailed route, attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        puts "detailed route, attempt $attempt: $pin has no access point, [free_cell_neighbourhood $inst_name] wires around it removed"
+    }
+}
 set violations unknown
-foreach line [split $route_log \n] {
+set log [open $route_log_file]
+foreach line [split [read $log] \n] {
     regexp {Number of violations = (\d+)} $line -> violations
 }
+close $log
 
 summary_open eco
 summary_line "timing ECO: $added cells added, $resized resized, $changed nets rerouted"

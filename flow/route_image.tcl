@@ -18,4 +18,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 3000 $::env(BUILD_DIR)/route.png
+save_image -area $area -width 1600 $::env(BUILD_DIR)/route.png

@@ -49,12 +49,19 @@ passing on it). The undamaged design passed ``make check-design`` in the same st
    * - slvt_share.tcl: two RVT cells in five swapped to SLVT
      - slvt
      - ``SLVT share 37.4% is over 35.0%``
+   * - wire_on_m8.tcl: req_valid's wires replaced by a 5 um wire on M8 (run on the final database
+       of route-a0-1, 21 December)
+     - routing_layers
+     - ``net req_valid on M8``
    * - chain_broken.tcl: one flop of chain 0 takes SI from scan_en
      - chains
      - ``chain 0 does not reach scan_out[0]``, and the flops after the cut are on no chain
 
 
-Two cases were rewritten before this run. Removing rows did not shrink the core, because the database keeps
+All 13 cases ran again on 21 December with ``scripts/test_checks.sh`` on the stitched database of
+route-a0-2 (RTL 0b34845), and each made its check fail.
+
+Two cases were rewritten before the first run. Removing rows did not shrink the core, because the database keeps
 the core area apart from its rows, so the outline case now sets a smaller core area. The first orientation
 case moved the memory as well as turning it, and the channel check fired together with the orientation
 check. It now keeps the memory's outline in place.
@@ -63,9 +70,12 @@ The first run of the supplies check on the real design found a genuine fault: th
 placement and repair had no supply connection, since ``global_connect`` ran only in the grid and scan stages.
 Placement and stitching now end with ``global_connect``, and the check passes.
 
-Not covered by a case: the wire-layer part of the routing-layer check, because the placed design has no
-signal wires yet, and the balance and synchronizer rules of the chain check, which the stitching cannot
-break without editing its script.
+Not covered by a case: the balance and synchronizer rules of the chain check, which the stitching cannot
+break without editing its script. The wire-layer part of the routing-layer check first ran on a routed
+database in route-a0-1 and stopped with ``invalid command name "odb::dbWireShapeItr"``, so it had never
+worked. It now walks each wire by path, and the case above shows it failing. The same run showed the
+outline check counting fill cells (84.8% utilization); fill and decap cells are now left out of
+utilization and of the SLVT share.
 
 Simulation checks
 -----------------
