@@ -35,3 +35,8 @@ this machine, as CI runs it. It took 19 min 55 s of wall time (34 min of CPU).
 Before this run, the early check had failed on ``sdc``: the functional SDC gives the scan ports
 the request and result budgets, and the specification's limits give no budget for them in the
 functional mode. The sign-off configuration now states that budget for scan_in and scan_out.
+
+Run ``ci-98a7655``: the same on a fresh clone of commit 98a7655 (RTL 0b34845, the denser supply
+mesh), on 21 December. All four parts passed (``ci: 4 passed, 0 failed``) in 7 min 48 s of wall
+time, on a faster machine than the first run. Sign-off's function checks gave the same figures as
+above: bench, coverage (100% of lines, 99.2% of branches) and mutants (30 of 30, 20 of 20).

@@ -57,3 +57,23 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - cells 7,127.8 after repair
      - clock_tree_first_pass.rst
+   * - route-a0-1
+     - 388915c
+     - detailed route, GDS, whole sign-off from the routed database (no ECO)
+     - -71.3 (B0: -108.4)
+     - -976.8
+     - -27.8
+     - 0
+     - 0 router; deck 0 in the windows sampled
+     - cells 7,359.9
+     - route_first_pass.rst
+   * - route-a0-2
+     - 98a7655
+     - detailed route, GDS, whole sign-off from the routed database; the ECO's reroute did not finish
+     - -46.7 (B0: -83.8)
+     - -189.0
+     - -25.2
+     - 0
+     - 0 router; deck 0 in 171 of 855 windows
+     - cells 7,321.2
+     - route_first_pass.rst
