@@ -9,8 +9,9 @@ backend_make = -f $(firstword $(MAKEFILE_LIST)) -f $(backend_makefile)
 
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-# The finish stage takes the ECO's database, or with FINISH_FROM=droute the routed one as it is
-FINISH_FROM ?= eco
+# The finish stage takes the routed database as it is, or with FINISH_FROM=eco the ECO's. The
+# ECO's incremental detailed route has not converged yet, so it is not the default.
+FINISH_FROM ?= droute
 FINAL = $(BUILD)/final
 
 # Stage inputs

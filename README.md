@@ -82,11 +82,12 @@ shift through every chain, and the project's own floorplan, scan and constraint 
 |---|---|
 | `make place`, `make report-place` | the flow through placement and scan stitching, and its timing, area and picture |
 | `make droute` | clock tree, repair, global and detailed routing (8 threads, about 50 minutes and 30 GB) |
-| `make eco` | the timing ECO on the extracted routed database, rerouted in detail |
+| `make eco` | the timing ECO on the extracted routed database, rerouted in detail (its reroute has not converged yet) |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about two hours) |
 | `make views` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/cordoba_fdb/views |
 | `make feed-points` | the supply feed points of the sign-off configuration's power table |
 | `make scan-shift`, `make xcheck` | the scan shift and the four-state reset run |
 
-`make signoff FINISH_FROM=droute` finishes from the routed database without the ECO, and
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+`make signoff` finishes from the routed database as it is. `FINISH_FROM=eco` finishes from the
+ECO's database instead, once its reroute converges, and `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv.
