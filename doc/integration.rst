@@ -54,8 +54,9 @@ BUFx4 and each output loaded with 5 fF. core_rst_n, evt_rst_n, test_mode and sca
 asynchronous or static. In scan shift every port has 3 ns each way.
 
 The mean arrival moves with the clock tree, so we write it into the views rather than here. For
-example, run views-a0-2 gave core_clk 472.1 ps at SS and 348.5 ps at FF. At the top, with the
-clock at the block's pin at time 0, a request input then has to arrive by 472.1 + 355 ps at SS.
+example, runs views-a0-3 and views-b0-1 gave core_clk 471.7 ps at SS and 348.3 ps at FF for both
+revisions. At the top, with the clock at the block's pin at time 0, a request input then has to
+arrive by 471.7 + 355 ps at SS.
 The load test applies the budgets this way, with the clocks propagated. With an ideal clock,
 OpenSTA moves the block's pin early by the model's min_clock_tree_path (its report shows a line
 "macro clock tree delay"), which is not the mean arrival and makes every input look several
@@ -63,8 +64,8 @@ hundred picoseconds late.
 
 The timing models carry no derate, because OpenSTA's model writer sets derates aside, and their
 inputs are timed from an ideal edge. At the ports they therefore read better than the block's own
-timing. In run views-a0-2 the request inputs had 241.5 ps of setup slack at SS through the model
-in the load test, against 142.0 ps inside the block. The block's side of each budget
+timing. In run views-a0-3 the request inputs had 241.8 ps of setup slack at SS through the model
+in the load test, against 142.0 ps inside the block (B0 in run views-b0-1: 204.7 and 104.9 ps). The block's side of each budget
 is met by the block's sign-off, and its own port slack stands in cordoba_fdb_func_ports.txt. The
 chip must not count the model's slack as margin inside the block. For a path that needs the exact
 figure, time flat with the netlist, the SPEF and the SDC.
@@ -129,11 +130,11 @@ power table holds the same list. A chip grid with fewer crossings raises the dro
 
 The block's share of the static IR drop is 3% per rail (21 mV at 0.70 V), counted from its M9
 pins down. The chip's own drop above the pins comes on top. A0 dropped 1.01% on VDD and 1.25% on
-VSS in run signoff-a0-1, and B0 1.03% and 1.27% in run signoff-b0-3. B0 keeps A0's grid, so its
+VSS in run signoff-a0-3, and B0 1.03% and 1.27% in run signoff-b0-4. B0 keeps A0's grid, so its
 feed points are A0's.
 
-Power on the workload, at TT, was 142.2 mW for A0 in run signoff-a0-1 (126.1 mW of it in the
-SRAMs) and 144.9 mW for B0 at 888.8 ps in run signoff-b0-3 (128.1 mW in the SRAMs). The SRAMs
+Power on the workload, at TT, was 142.2 mW for A0 in run signoff-a0-3 (126.1 mW of it in the
+SRAMs) and 144.9 mW for B0 at 888.8 ps in run signoff-b0-4 (128.1 mW in the SRAMs). The SRAMs
 have typical-only models, so these are estimates.
 
 The timing models have no supply pins, as the kit's SRAM models have none, and their area is the
@@ -169,9 +170,9 @@ flop.
      - at 925.9 ps
      - at 888.8 ps, reference registers taken again on B0
 
-Because B0 changes only cells and their wiring, its abstract should equal A0's. Compare the two
-LEF files once B0 exists. B0's timing and load-test figures have not yet
-been measured.
+Because B0 changes only the threshold flavour of 125 cells, its abstract equals A0's byte for
+byte (run views-b0-1), and its mean clock arrival is A0's. Its result outputs keep 6.6 ps of their
+400 ps budget inside the block at SS, against A0's 43.7 ps at 925.9 ps.
 
 Scan
 ----
@@ -241,9 +242,9 @@ for each corner.
 The SDC files are written back by the timer after the project's constraints are read. They hold
 the revision's period and name the reference register of each port budget, so they need neither
 the ``CORE_PERIOD`` variable nor the sign-off helper that the project's constraints source. With
-the netlist and SPEF they time the block flat, and in run views-a0-2 they gave exactly the
-routed reports' worst setup and hold slack (``make views-timing``: +7.4 ps setup at SS and
-+9.3 ps hold at FF). The comments that explain each
+the netlist and SPEF they time the block flat, and in runs views-a0-3 and views-b0-1 they gave
+sign-off's worst setup at SS and hold at FF (``make views-timing``: A0 +9.1 and +9.4 ps,
+``make views-timing-b0``: B0 +5.8 and +9.4 ps). The comments that explain each
 exception stay in the project's constraints (constraints/cordoba_fdb_func.sdc and
 cordoba_fdb_shift.sdc).
 

@@ -418,12 +418,16 @@ power of two), so the RTL had registers that the netlist lacked. The member sele
 only the bits below c-1 and sets bit c-1 as a constant. The comparison then passed on the stitched
 database.
 
-A0's database is the detailed route followed by a closing ECO of two rounds on extracted
+A0's database is the detailed route followed by a closing ECO of three rounds on extracted
 parasitics. The repair round (flow/eco2.tcl) gives loads over 300 ps of slew a repeater, repairs
 setup and hold with 10 ps of margin, moves only new and resized cells, and reroutes only their
 nets, the nets of the cells beside them and the nets in any violation that the detailed route
 left. The swap round (flow/eco3.tcl) swaps the gates of the last failing paths to SLVT and needs
-no routing. The first layout needed a round that routed every net again (run ``eco-a0-1``); since
+no routing. The slew round (flow/eco4.tcl) reads every corner and gives each data pin over 305 ps
+at SS a larger driver or a repeater, and each clock pin over 63 ps at SS the next buffer size,
+because sign-off's Liberty limit of 320 ps and its 60 ps clock limit at TT are judged on the
+routed wires, which the earlier rounds did not see. It reroutes the changed nets and their
+neighbours. The first layout needed a round that routed every net again (run ``eco-a0-1``); since
 the tree and outline of the closure runs, the pre-route repair is close enough that the closing
 ECO stays incremental, as B0's must be.
 
@@ -446,6 +450,12 @@ under 5 ps, and stops if any change is not a swap between flavours of one cell. 
 database, DEF, GDS and SPEF keep A0's file names in build/cordoba_fdb_b0/final. B0's sign-off
 configuration freezes A0's logic, clock tree, pins, pin order, outline, placement and grid layers,
 and holds the cells swapped, resized or added to 5% of A0's cells.
+
+Release 1.0 delivers both revisions from one commit: A0 at 925.9 ps and B0 at 888.8 ps, each with
+its GDS, routed database, abstract, Liberty at SS and FF, netlist, SPEF and SDC, and B0 with its
+ECO scripts under eco/. Its commit, the verdicts of the whole sign-off and of the release bars on
+both configurations, and the time they took are in the release record (runs/release.rst). The
+project's clock plan checks stay open in it, with the figures that signoff/pending gives.
 
 Not in this design
 ------------------

@@ -397,5 +397,62 @@ the pending rows of the two misses, since nothing failed under them any more::
             fail pending/slew/func/TT: nothing fails under the pending row cordoba_fdb:clocks:slew/func/TT: remove the row
     figures: period_ns=0.9259 setup_slack_ns=0.009109 hold_slack_ns=0.009364
 
-Those rows were removed. The whole sign-off, the own checks, the views and B0's rounds have not
-yet been run on this database.
+Those rows were removed.
+
+Sign-off of the final A0
+------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` on the slew round's database (run ``signoff-a0-3``,
+commit 865a5e7, every flow stage "up to date") wrote the views and ran the command and the own
+checks. The command passed every check::
+
+    PASS  electrical   13 of 13 items passed, 136 s
+    PASS  slack        39 of 39 items passed, 138 s
+    PASS  clocks       16 of 16 items passed, 431 s
+    PASS  ir           2 of 2 items passed, 786 s
+    PASS  drc          3 of 3 items passed, 1315 s
+    SIGNOFF PASS cordoba_fdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, signoff-a0-3, 925.9 ps)
+     - SS
+     - TT
+     - FF
+   * - setup slack, func (shift)
+     - +9.1 ps (+481.6 ps)
+     - +180.1 ps (+605.5 ps)
+     - +260.3 ps (+675.7 ps)
+   * - hold slack, both modes
+     - +18.3 ps
+     - +20.8 ps
+     - +9.4 ps
+   * - port-register skew, core_clk (limit 46.3 ps)
+     - 18.4 ps
+     - 14.9 ps
+     - 13.8 ps
+   * - worst data slew (limit 320 ps)
+     - 302.8 ps
+     - 284.0 ps
+     - 275.6 ps
+
+The clock slew is 59.3 ps at TT, static IR drop 1.01% on VDD and 1.25% on VSS, and power
+142.2 mW at TT on the workload (126.1 mW in the SRAMs). The router's checker and the deck found
+nothing judged in the 168 of 840 windows that sign-off ran (96,881 markers in the 16 rules that
+stock blocks break, not judged). LVS found no short and no open in 45,352 nets. The die is
+554.04 x 140.13 um (77,638 um2), utilization 52.8%, with 42,353 cells, 5,324 of them hold cells.
+
+The own parts passed except the clock check. The scan shift went through all 9 chains
+(``scan_shift: PASS, 9 chains, 1207 shifts``), the four-state reset run passed (``xcheck:
+PASS``), and the design check passed (``check slvt: ok (9.9% of 42353 cells)``, outline, channels,
+keep-outs, pins, layers and chains). The clock check gave the same picture as on the database
+before the slew round, within 0.5 ps::
+
+    ss: check clock_insertion: FAIL, 8 of 9 clusters over 300.0 ps: west region 486.0 ps, ... group region 509.3 ps, ...
+    ss: check clock_skew: FAIL, 2 of 9 clusters over 30.0 ps: west region 33.0 ps, group region 46.6 ps
+    ff: check clock_sram_lead: FAIL, 1 of 16 SRAMs lead their pin registers by under 32.0 ps: u_group.u_group_mem1.u_ram/clk 30.9 ps
+    ff: check clock_skew: FAIL, 3 of 9 clusters over 30.0 ps: west region 30.9 ps, channel u_result_w0 31.0 ps, group region 53.9 ps
+
+Those three stay in signoff/pending with these figures. A0 passes the command, and its own
+clock plan checks are the open items.

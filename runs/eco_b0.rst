@@ -8,26 +8,27 @@ which share one layout above the diffusion, so no wire moves and no routing runs
 on A0's extracted parasitics, and the finish step extracts the final database again. The SRAMs
 have typical-only views, so every slack here is an estimate.
 
-The delivered B0 is run ``eco-b0-2`` (``make b0-rounds`` and ``make b0-equiv``, commit 02451f5)
-on A0's final database of run ``signoff-a0-1`` (runs/closure_a0.rst). The first rounds, on the
-earlier layout, are summarized at the end.
+The delivered B0 is run ``eco-b0-3`` (``make b0-rounds`` and ``make b0-equiv``, commit 865a5e7)
+on A0's final database of run ``signoff-a0-3``, which has the slew round of the closing ECO
+(runs/closure_a0.rst). Run ``eco-b0-2`` made the same swaps on the database before the slew round
+and is summarized at the end, with the first rounds on the earlier layout.
 
 Cause
 -----
 
-At 888.8 ps A0's final database misses setup at SS by 29.7 ps on 14 endpoints (TNS -192.8 ps).
-Hold stands at +9.3 ps at FF and +18.2 ps at SS. By start and end register banks (A0's own routed
+At 888.8 ps A0's final database misses setup at SS by 28.0 ps on 15 endpoints (TNS -186.5 ps).
+Hold stands at +9.4 ps at FF and +18.3 ps at SS. By start and end register banks (A0's own routed
 report)::
 
-    -29.7 ps    22  u_group.select_q8[*] -> u_group.row_q9[*]
-    -26.8 ps     3  u_key_w1_h1.s5_key[*] -> u_key_w1_h0.s6_match[*]
-    -20.3 ps     2  u_key_w1_h1.s5_key[*] -> u_key_w1_h1.s6_match[*]
-    -15.5 ps     1  u_key_w0_h1.s6_half_parity[*] -> u_group.error_q7
-     -4.2 ps    14  u_key_w1_h0.s6_read -> u_readback.s7_data[*]
-     -0.8 ps    10  u_key_w1_h0.s6_match[*] -> u_group.g_pins[*].u_pins.addr[*]
+    -28.0 ps     3  u_key_w1_h1.s5_key[*] -> u_key_w1_h0.s6_match[*]
+    -25.6 ps    19  u_group.select_q8[*] -> u_group.row_q9[*]
+    -21.4 ps     2  u_key_w1_h1.s5_key[*] -> u_key_w1_h1.s6_match[*]
+    -15.2 ps     1  u_key_w0_h1.s6_half_parity[*] -> u_group.error_q7
+     -9.0 ps    19  u_key_w1_h0.s6_read -> u_readback.s7_data[*]
+     -2.4 ps    10  u_key_w1_h0.s6_match[*] -> u_group.g_pins[*].u_pins.addr[*]
 
-The worst of them, the group row select, runs through three RVT and LVT placement buffers that
-drive 47 loads, so threshold swaps on the path reach it without moving a wire.
+Those paths run through RVT and LVT gates and buffers, so threshold swaps reach them without
+moving a wire.
 
 Rounds
 ------
@@ -38,15 +39,14 @@ clock cells keep their flavour, and so does any gate with less than 15 ps of hol
 it. The round then undoes its own swaps on any hold path under 5 ps, and fails if any change is
 not a swap between flavours of one cell::
 
-    round1 pass 1: 119 gates to SLVT, 0 kept for hold; setup ss -1.8 ps, tns -1.8 ps, 1 failing
-    round1 pass 2: 6 gates to SLVT, 0 kept for hold; setup ss 5.7 ps, tns 0.0 ps, 0 failing
-    round1 pass 3: 0 gates to SLVT, 0 kept for hold; setup ss 5.7 ps, tns 0.0 ps, 0 failing
+    round1 pass 1: 119 gates to SLVT, 0 kept for hold; setup ss -2.3 ps, tns -2.3 ps, 1 failing
+    round1 pass 2: 6 gates to SLVT, 0 kept for hold; setup ss 5.8 ps, tns 0.0 ps, 0 failing
+    round1 pass 3: 0 gates to SLVT, 0 kept for hold; setup ss 5.8 ps, tns 0.0 ps, 0 failing
     round1: 0 cells restored for hold under 5.0 ps
 
-It swapped 125 gates (84 from RVT, 41 from LVT), 54 of them buffers. ``eco/round2.tcl`` tries a
-faster flavour on each register that still fails and then one more pass of gate swaps. With no
-failing endpoint left it changed nothing, and its database equals round one's. The worst setup
-path at SS is now the result port ``res_dest[0]`` from its output register, at +5.7 ps.
+It swapped 125 gates (82 from RVT, 43 from LVT). ``eco/round2.tcl`` tries a faster flavour on each register that still fails
+and then one more pass of gate swaps. With no failing endpoint left it changed nothing, and its
+database equals round one's.
 
 .. list-table::
    :header-rows: 1
@@ -55,83 +55,103 @@ path at SS is now the result port ``res_dest[0]`` from its output register, at +
      - A0 final
      - after round one
      - after round two, extracted again
-   * - setup at SS
-     - -29.7 ps, 14 endpoints, TNS -192.8 ps
-     - +5.7 ps
-     - +5.7 ps
+   * - setup at SS (WNS, TNS)
+     - -28.0 ps, TNS -186.5 ps, 15 endpoints
+     - +5.8 ps, TNS 0
+     - +5.8 ps, TNS 0
    * - hold at FF and SS
-     - +9.3 and +18.2 ps
-     - +9.3 and +18.2 ps
-     - +9.3 and +18.2 ps
+     - +9.4 and +18.3 ps
+     - +9.4 and +18.3 ps
+     - +9.4 and +18.3 ps
    * - SLVT share
-     - 9.9% (4,208 of 42,343)
+     - 9.9% (4,208 of 42,353)
      - 10.2% (4,333)
      - 10.2% (4,333)
    * - cells swapped in the round, in all rounds
      -
      - 125, 125
      - 0, 125
-   * - share of A0's 42,343 cells (sign-off's eco_touched_pct)
+   * - share of A0's 42,353 cells (sign-off's eco_touched_pct)
      -
      - 0.30%
      - 0.30%
 
 Each round's database went through sign-off's own equivalence, freeze, placement and slack checks
-(``make b0-equiv``). Both passed equivalence (6 of 6 items), the freeze (10 of 10: logic, clock
-tree, pins, pin order, outline, placement and the grid's V7 to M9) and placement, with setup
-+5.8 ps and hold +9.3 ps by sign-off's own figures and ``eco_touched_pct=0.29521``. The slack and
-goals checks of that run failed only because signoff/pending still held B0's rows from the earlier
-layout (``nothing fails under the pending row cordoba_fdb_b0:slack:setup/func/SS: remove the
-row``). The rows were removed.
+(``make b0-equiv``, each round with its own --out). Both rounds passed equivalence (6 of 6
+items), the freeze (10 of 10: logic, clock tree, pins, pin order, outline, placement and the
+grid's V7 to M9), placement and slack, with setup +5.8 ps at SS and hold +9.4 ps at FF by
+sign-off's own figures, and ``eco_touched_pct=0.29514``::
+
+    round1:
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  frozen       10 of 10 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  slack        39 of 39 items passed, 201 s
+
+The goals check of those partial runs passed the die area and the touched share and could not
+judge the three bench goals, since the bench does not run there (``this run measured no figure
+bench_lookups_per_kcycle``), so ``make b0-equiv`` ends with an error. The bench goals are judged
+by B0's whole sign-off below.
 
 Sign-off
 --------
 
-``make b0-signoff SIGNOFF_FLAGS=--record`` on this B0 (run ``signoff-b0-3``, commit 02451f5)
-passed every check of timing, layout and function except two, which B0 takes over from A0::
+``make b0-signoff SIGNOFF_FLAGS=--record`` on this B0 (run ``signoff-b0-4``, commit 865a5e7)
+passed every check::
 
-    FAIL  electrical   7 of 13 items passed
-            fail slew/func/SS: 7 pins over; worst u_key_w1_h1.u_rdata_gate.u_icg/SE 0.5359 ns (at most 0.32)
-    FAIL  clocks       ...
-            fail slew/func/TT: 61.177 ps (at most 60), u_group.u_repair.g_sweep[2].u_sweep.clear_q[3]$_DFF_P_/CLK; 4 of 7703 pins over
+    check slvt: ok (10.2% of 42353 cells)
+    PASS  frozen       10 of 10 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The slack and goals checks failed only on the stale rows of signoff/pending named above. The
-freeze check found 0 changes in logic, clock tree, pins, pin order, outline, placement and the
+The freeze check found 0 changes in logic, clock tree, pins, pin order, outline, placement and the
 grid's V7 to M9 layers, with 125 cells resized and none added, removed or moved
 (``eco_touched_pct`` 0.30, at most 5).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off, signoff-b0-3, 888.8 ps)
+   * - Figure (sign-off, signoff-b0-4, 888.8 ps)
      - SS
      - TT
      - FF
    * - setup slack, func (shift)
      - +5.8 ps (+481.6 ps)
-     - +143.2 ps (+605.5 ps)
-     - +222.1 ps (+675.7 ps)
+     - +143.0 ps (+605.5 ps)
+     - +223.2 ps (+675.7 ps)
    * - hold slack, both modes
-     - +18.2 ps
-     - +20.9 ps
-     - +9.3 ps
+     - +18.3 ps
+     - +20.8 ps
+     - +9.4 ps
    * - port-register skew, core_clk (limit 44.4 ps)
-     - 18.5 ps
-     - 15.1 ps
-     - 13.9 ps
+     - 18.4 ps
+     - 14.9 ps
+     - 13.8 ps
+   * - worst data slew (limit 320 ps)
+     - 302.8 ps
+     - 284.0 ps
+     - 275.6 ps
 
-Static IR drop is 1.03% on VDD and 1.27% on VSS, and power is 144.9 mW at TT on the workload at
-888.8 ps (128.1 mW of it in the SRAMs). The router's checker found 0 violations, the DRC deck
-found nothing judged in the 168 of 840 windows that it ran, LVS found no open or short, and
-equivalence proved all 7,703 registers and 288 outputs against the synthesized netlist. The
-project's SLVT check gave ``check slvt: ok (10.2% of 42343 cells)``.
+TNS is 0 in every mode and corner. The worst setup path at SS is ``u_request.s3_wdata[215]`` to
+``u_key_w1_h1.s4_wdata[215]`` (+5.8 ps), and the result port ``res_dest[0]`` has +9.9 ps. Clock
+slew is 59.3 ps at TT. Static IR drop is 1.03% on VDD and 1.27% on VSS, and power is 144.9 mW at
+TT on the workload at 888.8 ps (128.1 mW of it in the SRAMs). The router's checker found 0
+violations, the DRC deck found nothing judged in the 168 of 840 windows that it ran, and LVS found
+no open or short in 45,352 nets. B0 has 42,353 cells, as A0.
 
-The two slew misses are A0's. One needs new buffers on a test-enable net, which B0's
-swap-only rounds do not add, and the other a larger clock buffer, which the freeze of the clock
-tree forbids. They belong to A0's closing ECO.
+Earlier B0 runs
+---------------
+
+Run ``eco-b0-2`` and its sign-off ``signoff-b0-3`` (commit 02451f5) ran the same rounds on A0's
+database before the slew round (signoff-a0-1). They swapped 125 gates as well and reached +5.8 ps
+at SS, and B0's sign-off then failed only on A0's two slew misses: seven data pins up to 536 ps
+against 320 ps, and one clock leaf at 61.2 ps against 60 ps at TT. One needed new buffers on a
+test-enable net, which B0's swap-only rounds do not add, and the other a larger clock buffer,
+which the freeze of the clock tree forbids, so both went to A0's closing ECO as its slew round.
 
 Earlier rounds on the first layout
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Runs ``eco-b0-1`` and ``signoff-b0-2`` (commits e478af9 and e72acc7) ran the same rounds on A0's
 final database of run eco3-a0-1 (die 565.92 x 141.48 um). That database missed 888.8 ps by

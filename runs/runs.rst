@@ -247,3 +247,47 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - closure_a0.rst
 
+   * - signoff-a0-3
+     - 865a5e7
+     - whole ``make signoff`` on eco4-a0-1's database: SIGNOFF PASS, 28 passed; own checks pass but
+       the clock plan (insertion, skew, one SRAM lead)
+     - +9.1
+     - 0
+     - +9.4
+     -
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - die 77,638; cells 6,513.5
+     - closure_a0.rst
+   * - views-a0-3
+     - 865a5e7
+     - A0's hand-off views of signoff-a0-3's database, flat timing from the views, load test in an
+       empty top at SS and FF: PASS
+     - +9.1 (flat timing from the views)
+     - 0
+     - +9.4
+     -
+     -
+     -
+     - views.rst
+   * - eco-b0-3, signoff-b0-4
+     - 865a5e7
+     - B0 rounds on signoff-a0-3's database (125 SLVT swaps), per-round equivalence, freeze and
+       slack checks, whole B0 sign-off: SIGNOFF PASS, 29 passed
+     - B0 at 888.8 ps: +5.8
+     - 0
+     - +9.4
+     -
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - 0.30% of cells touched
+     - eco_b0.rst
+   * - views-b0-1
+     - 865a5e7
+     - B0's hand-off views of signoff-b0-4's database, flat timing from the views, load test in an
+       empty top at SS and FF: PASS; abstract equal to A0's byte for byte
+     - B0 at 888.8 ps: +5.8 (flat timing from the views)
+     - 0
+     - +9.4
+     -
+     -
+     -
+     - views.rst

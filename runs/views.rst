@@ -165,9 +165,7 @@ test now propagates the clocks.
 Not checked
 -----------
 
-* B0 itself. Its views, load test, flat timing, power and IR drop are not yet measured, and its
-  abstract has not been compared with A0's. The stand-in's abstract equals A0's byte for byte,
-  which says nothing about B0.
+* B0 itself in this record. The final views of both revisions are below.
 * The GDS and the routed database were copied, not read back. No DRC or LVS ran on the views.
 * The shift mode has no timing model. Its SDC was written, and its port report is in the views
   folder, but the load test times the functional mode only.
@@ -181,3 +179,86 @@ Not checked
   by set_max_delay, so these warnings name no untimed path.
 * The Liberty text is not the same byte for byte between runs (the order of some timing groups
   changes); sorted, the files of two runs on the same database were equal.
+
+Final views of A0 and B0
+------------------------
+
+Runs views-a0-3 and views-b0-1 (commit 865a5e7) wrote the views of the signed-off databases:
+A0's of run signoff-a0-3 (``make signoff`` writes them), and B0's of run signoff-b0-4
+(``make -o b0 views-b0``, since ``make b0`` had just built that database). Flat timing from the
+views and the load test in an empty top followed at SS and FF. B0's abstract equals A0's byte
+for byte, as it must, since B0 changes no pin, outline or blockage.
+
+::
+
+    views timing ss setup +9.1 ps       (B0 at 888.8 ps: +5.8 ps)
+    views timing ss hold +18.3 ps       (+18.3 ps)
+    views timing ff setup +258.9 ps     (+221.8 ps)
+    views timing ff hold +9.4 ps        (+9.4 ps)
+
+    placed u_fdb (554.040 x 140.130 um) at 20.000 20.016
+    ports: 702 in the top, 702 in the abstract, 702 in the Liberty
+    revision b0, corner ss, core_clk 888.8 ps, mean arrival core_clk 471.7 ps, evt_clk 177.7 ps
+    slack result ss setup +19.9 ps (res_dest[0]), inside the block +6.6 ps
+    integration load b0 ss: PASS
+    integration load b0 ff: PASS
+
+The flat timing equals sign-off's setup at SS and hold at both corners. Sign-off's FF setup is
+1.4 ps higher on both revisions (+260.3 and +223.2 ps, on the output path of res_dest[0]), and
+the cause of that difference was not traced. Worst slack of each port group in ps, at the top through the timing
+model and inside the block from its own constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - A0 SS, top / block
+     - A0 FF, top / block
+     - B0 SS, top / block
+     - B0 FF, top / block
+   * - request setup
+     - +241.8 / +142.0
+     - +376.9 / +318.3
+     - +204.7 / +104.9
+     - +339.8 / +281.2
+   * - request hold
+     - +136.4 / +88.1
+     - +60.5 / +21.9
+     - +136.4 / +88.1
+     - +60.5 / +21.9
+   * - result setup
+     - +57.0 / +43.7
+     - +264.9 / +258.9
+     - +19.9 / +6.6
+     - +227.8 / +221.8
+   * - result hold
+     - +149.4 / +126.8
+     - +69.3 / +57.0
+     - +149.4 / +126.8
+     - +69.3 / +57.0
+   * - event in setup
+     - +533.1 / +447.3
+     - +766.5 / +720.4
+     - +533.1 / +447.3
+     - +766.5 / +720.4
+   * - event in hold
+     - +103.1 / +99.1
+     - +77.6 / +63.3
+     - +103.1 / +99.1
+     - +77.6 / +63.3
+   * - event out setup
+     - +686.2 / +674.6
+     - +861.4 / +854.9
+     - +686.2 / +674.6
+     - +861.4 / +854.9
+   * - event out hold
+     - +286.7 / +263.5
+     - +167.5 / +155.5
+     - +286.7 / +263.5
+     - +167.5 / +155.5
+
+The mean clock arrival at the block's registers is 471.7 ps at SS and 348.3 ps at FF for core_clk
+in both revisions, and 177.7 and 133.3 ps for evt_clk. B0's result outputs keep 6.6 ps of their
+400 ps budget inside the block at SS. The other items of "Not checked" above still hold for these
+views: no DRC or LVS on the copied GDS, no timing model of the shift mode, no TT view and no
+antenna figures in the abstract.

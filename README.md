@@ -13,52 +13,49 @@ block is one flat level, `cordoba_fdb`, on ASAP7: revision A0 at 1.08 GHz, and r
 ## Status
 
 A0 is built on the locked outline (die 554.040 x 140.130 um) with a clock trunk of its own, and
-its detailed route is closed by a scripted ECO (runs/closure_a0.rst). On that database the
-`signoff` command passed every check of function, timing, layout and power but two: data slew
-on seven pins (five of them test enables of the east read-data clock gates, up to 536 ps against
-320 ps) and
-clock slew on one leaf (61.2 ps against 60 ps at TT). A0 is therefore not signed off. B0, made
-from that database by 125 threshold swaps (runs/eco_b0.rst), meets 888.8 ps and inherits the same
-two misses. A slew round for them (`make eco4`, run eco4-a0-1) now follows the closing ECO and
-routed clean. On its database sign-off's own electrical, clocks and slack checks pass (run
-signoff-a0-2: setup +9.1 ps at SS, hold +9.4 ps at FF, the mended clock leaf at 59.3 ps at TT).
-The whole sign-off, the own checks and B0's rounds have not yet been run on that database, so the
-table below keeps the figures of the database before it. The project's clock check misses the plan's 300 ps insertion
-in every cluster, its 30 ps skew in two clusters at SS (three at FF), and the derived 32 ps SRAM
-lead on one SRAM at FF by 1.2 ps. Every open item stands in `signoff/pending` with its figure.
+its detailed route is closed by a scripted ECO of three rounds (runs/closure_a0.rst). On its final
+database the `signoff` command gives SIGNOFF PASS (run signoff-a0-3), as it does for B0, made from
+that database by 125 threshold swaps and timed at 888.8 ps (run signoff-b0-4, runs/eco_b0.rst).
+The views of both revisions build and load in an empty top (runs/views.rst).
+
+A0 is nevertheless not signed off in full. The project's own clock check misses the plan's
+300 ps insertion in every cluster (470.7 to 509.3 ps at SS), its 30 ps skew in two clusters at SS
+(three at FF, 53.9 ps at worst), and the derived 32 ps SRAM lead on one SRAM at FF by 1.1 ps.
+These stand in `signoff/pending` with their figures and causes after six attempts at the tree.
+B0 freezes A0's clock tree, so they hold for B0 too.
 
 The RTL is frozen at commit 0b34845 (see the specification, Revisions and RTL freeze). Any later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures name the run that made them (runs/runs.rst) and its commit. The SRAMs have typical-only
-views, so every slack and power figure is an estimate. A0's figures come from run signoff-a0-1
-(flow of commit 9064d67, sign-off at 02451f5) and B0's from eco-b0-2 and signoff-b0-3 (02451f5).
+Figures name the run that made them (runs/runs.rst). The SRAMs have typical-only views, so every
+slack and power figure is an estimate. A0's figures come from run signoff-a0-3 and B0's from
+eco-b0-3 and signoff-b0-4, all at commit 865a5e7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A0 setup slack, 925.9 ps | at least 0 | +7.4 ps at SS (TT +180.3, FF +259.2; shift +481.6) | signoff-a0-1 |
-| A0 hold slack | at least 0 | +18.2, +20.9 and +9.3 ps at SS, TT and FF, both modes | signoff-a0-1 |
-| B0 setup slack, 888.8 ps | at least 0 | +5.8 ps at SS (TT +143.2, FF +222.1); A0's database alone -29.7 ps, 14 endpoints | signoff-b0-3 |
-| B0 hold slack | at least 0 | +18.2, +20.9 and +9.3 ps at SS, TT and FF | signoff-b0-3 |
-| B0 instances touched | at most 5% | 0.30% (125 threshold swaps, none added or moved) | eco-b0-2 |
-| Data slew and capacitance | Liberty (320 ps) | slew missed on 7 pins, 536 ps at worst, then none over after the slew round; capacitance 13.6 fF of 23.0 at worst | signoff-a0-1, signoff-a0-2 |
-| Clock slew | 60 ps at TT | 61.2 ps on 4 registers of one leaf, missed; passed after the slew round (59.3 ps in the project's STA) | signoff-a0-1, signoff-a0-2 |
-| Port-register skew | 5% of the period | 18.5 ps of 46.3 at SS (core_clk) | signoff-a0-1 |
-| Clock insertion and skew within a cluster | 300 ps and 30 ps planned | mean 471.0 to 509.6 ps at SS; skew 17.5 to 46.3 ps at SS, over 30 ps in 2 of 8 clusters | signoff-a0-1 |
-| Hold-repair cells | well under 3,000 asked | 5,324 | signoff-a0-1 |
-| SLVT share | at most 35% (25% planned on A0) | A0 9.9% (4,208 of 42,343 cells), B0 10.2% | signoff-a0-1, eco-b0-2 |
-| Outline and utilization | die at most 77,700 um2, 50%, 4:1 | die 554.040 x 140.130 um (77,638 um2), core 551.880 x 137.970 um (4.0:1), 52.8% routed | signoff-a0-1 |
-| Static IR drop | at most 3% per rail | A0 1.01% on VDD, 1.25% on VSS; B0 1.03% and 1.27% | signoff-a0-1, signoff-b0-3 |
-| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran; no open or short in 45,342 nets | signoff-a0-1 |
-| Power | none given | A0 142.2 mW at TT on the workload, B0 144.9 mW | signoff-a0-1, signoff-b0-3 |
-| Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,343 routed (taps and fill apart) | signoff-a0-1 |
-| Latency | at most 12 cycles | 11 cycles on every result | signoff-a0-1 |
-| Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | signoff-a0-1 |
-| Repair | at most 33,000 cycles | 16,392 at most, 2,646 in the workload | signoff-a0-1 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | signoff-a0-1 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-a0-1 |
+| A0 setup slack, 925.9 ps | at least 0 | +9.1 ps at SS (TT +180.1, FF +260.3; shift +481.6), TNS 0 | signoff-a0-3 |
+| A0 hold slack | at least 0 | +18.3, +20.8 and +9.4 ps at SS, TT and FF, both modes | signoff-a0-3 |
+| B0 setup slack, 888.8 ps | at least 0 | +5.8 ps at SS (TT +143.0, FF +223.2; shift +481.6), TNS 0; A0's database alone -28.0 ps, TNS -186.5 ps, 15 endpoints | signoff-b0-4, eco-b0-3 |
+| B0 hold slack | at least 0 | +18.3, +20.8 and +9.4 ps at SS, TT and FF, both modes | signoff-b0-4 |
+| B0 instances touched | at most 5% | 0.30% (125 threshold swaps, none added or moved) | eco-b0-3, signoff-b0-4 |
+| Data slew and capacitance | Liberty (320 ps) | 302.8 ps and 14.6 fF of 23.0 at worst, both revisions | signoff-a0-3, signoff-b0-4 |
+| Clock slew | 60 ps at TT | 59.3 ps | signoff-a0-3 |
+| Port-register skew | 5% of the period | 18.4 ps of 46.3 at SS (core_clk) | signoff-a0-3 |
+| Clock insertion and skew within a cluster | 300 ps and 30 ps planned | mean 470.7 to 509.3 ps at SS, missed; skew 17.5 to 46.6 ps at SS, over 30 ps in 2 of 8 clusters | signoff-a0-3 |
+| Hold-repair cells | well under 3,000 asked | 5,324 | signoff-a0-3 |
+| SLVT share | at most 35% (25% planned on A0) | A0 9.9% (4,208 of 42,353 cells), B0 10.2% (4,333) | signoff-a0-3, eco-b0-3 |
+| Outline and utilization | die at most 77,700 um2, 50%, 4:1 | die 554.040 x 140.130 um (77,638 um2), core 551.880 x 137.970 um (4.0:1), 52.8% routed | signoff-a0-3 |
+| Static IR drop | at most 3% per rail | A0 1.01% on VDD, 1.25% on VSS; B0 1.03% and 1.27% | signoff-a0-3, signoff-b0-4 |
+| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran; no open or short in 45,352 nets | signoff-a0-3, signoff-b0-4 |
+| Power | none given | A0 142.2 mW at TT on the workload, B0 144.9 mW | signoff-a0-3, signoff-b0-4 |
+| Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | signoff-a0-3 |
+| Latency | at most 12 cycles | 11 cycles on every result | signoff-a0-3 |
+| Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | signoff-a0-3 |
+| Repair | at most 33,000 cycles | 16,392 at most, 2,646 in the workload | signoff-a0-3 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | signoff-a0-3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-a0-3 |
 
 ## Layout of the repository
 
