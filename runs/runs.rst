@@ -291,3 +291,26 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - views.rst
+   * - release-1.0
+     - 4ab5bd6
+     - fresh clone: ``make signoff`` with ``--release`` for A0, ``make b0`` and ``make b0-signoff``
+       with ``--release`` for B0, views and load tests of both: SIGNOFF PASS for both, figures
+       equal to signoff-a0-3 and signoff-b0-4
+     - +9.1 (B0 at 888.8 ps: +5.8)
+     - 0
+     - +9.4
+     -
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - die 77,638
+     - release.rst
+   * - drc-draws-a0
+     - 4ab5bd6
+     - sign-off's DRC deck alone on A0's release GDS, six further draws of 168 windows
+       (``--seed`` 2 to 7): all passed
+     -
+     -
+     -
+     -
+     - nothing judged in any draw
+     -
+     - release.rst

@@ -1,0 +1,117 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 4ab5bd6. Both revisions gave SIGNOFF PASS under the release bars from a
+fresh clone of that commit on 22 December (run ``release-1.0``), and the views of both built and
+loaded in an empty top. The project's own clock plan checks failed as signoff/pending lists, so
+A0 and B0 are delivered with those three items open.
+
+How it ran
+----------
+
+The clone had no local change (``git status`` empty). Its build folder was a link to the build
+cache of the earlier runs, and every stage's stamp matched the content of its inputs at
+4ab5bd6, so make reported synthesis through the slew round and the finish stage "up to date" and
+started at the views. The final database is therefore the one that make built from an empty
+folder at the flow of commit 9064d67, with the slew round added at commit cee378c (run
+eco4-a0-1). No stage was rebuilt from an empty folder at the release commit itself. B0 was made
+again from it by ``make b0``. A0 ran with 8 cores and B0 with 4, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (release clone)
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+     - ``SIGNOFF PASS cordoba_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults``; own parts: scan shift, four-state reset and design check pass, clock check
+       fails (open)
+     - 2,094 s
+   * - ``make b0`` then ``make b0-signoff SIGNOFF_FLAGS=--release``
+     - ``SIGNOFF PASS cordoba_fdb_b0: 30 passed; not applicable: antenna, rebuilt, levels,
+       faults``; ``check slvt: ok (10.2% of 42353 cells)``
+     - 3,084 s
+   * - ``make -o b0 views-b0``, ``make integration-load-b0``, ``make integration-load``
+     - views written; load test PASS at SS and FF for both revisions; B0's abstract equals A0's
+       byte for byte
+     - 315 s for B0's views and load test
+
+The release bars added the record check, which compares each figure of runs/signoff.csv with the
+run: 19 of 19 passed for A0 and 20 of 20 for B0, so the committed figures are the release's.
+Every figure of the README's table was compared with the release run's report and is equal at
+the shown precision. Sign-off's own lines::
+
+    own check, make signoff:
+    signoff: own checks open: clock_insertion clock_skew clock_sram_lead clock_insertion clock_skew
+    signoff: parts that failed: signoff-clock
+    SIGNOFF PASS cordoba_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    B0:
+    PASS  frozen       10 of 10 items passed, 254 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Figures
+-------
+
+Sign-off's figures of the release run. The SRAMs have typical-only views, so slack, power and IR
+drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, 925.9 ps
+     - B0, 888.8 ps
+   * - setup slack at SS, TT, FF (func)
+     - +9.1, +180.1, +260.3 ps
+     - +5.8, +143.0, +223.2 ps
+   * - setup slack at SS, TT, FF (shift)
+     - +481.6, +605.5, +675.7 ps
+     - +481.6, +605.5, +675.7 ps
+   * - hold slack at SS, TT, FF (both modes)
+     - +18.3, +20.8, +9.4 ps
+     - +18.3, +20.8, +9.4 ps
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - clock slew at TT, port-register skew at SS
+     - 59.3 ps, 18.4 ps
+     - 59.3 ps, 18.4 ps
+   * - static IR drop, VDD and VSS
+     - 1.01%, 1.25%
+     - 1.03%, 1.27%
+   * - power at TT on the workload (SRAMs)
+     - 142.2 mW (126.1 mW)
+     - 144.9 mW (128.1 mW)
+   * - cells (taps and fill apart), SLVT share
+     - 42,353, 9.9%
+     - 42,353, 10.2%
+   * - instances touched by the ECO
+     -
+     - 125 resized, 0 added, 0.30%
+   * - die, utilization
+     - 554.04 x 140.13 um (77,638 um2), 52.8%
+     - A0's
+   * - router violations, DRC deck, LVS
+     - 0; nothing judged in 168 of 840 windows; no open or short in 45,352 nets
+     - the same
+
+Not covered
+-----------
+
+* The release bars did not widen the DRC deck's sample: it ran on the same 168 of 840 windows as
+  the ordinary runs. Six more draws on A0's GDS in the release clone (``signoff run
+  signoff/cordoba_fdb.toml --only drc --seed N`` for N = 2 to 7, each with its own --out, about
+  15 minutes each at 7 cores) passed too, with nothing judged and 93,465 to 101,174 markers in the
+  rules that stock blocks break. Each draw is 168 windows, and the overlap between draws was not
+  computed, so the number of distinct windows checked is not known and the die has not been
+  checked whole. B0's GDS had only the release run's draw.
+* The databases were not rebuilt from an empty build folder at the release commit, as described
+  above.
+* The project's clock check fails on the plan's insertion (470.7 to 509.3 ps at SS against
+  300 ps), skew within a cluster (two clusters at SS, three at FF, 53.9 ps at worst) and the
+  derived lead of one SRAM (30.9 ps at FF against 32 ps). These are the open rows of
+  signoff/pending.

@@ -16,7 +16,9 @@ A0 is built on the locked outline (die 554.040 x 140.130 um) with a clock trunk 
 its detailed route is closed by a scripted ECO of three rounds (runs/closure_a0.rst). On its final
 database the `signoff` command gives SIGNOFF PASS (run signoff-a0-3), as it does for B0, made from
 that database by 125 threshold swaps and timed at 888.8 ps (run signoff-b0-4, runs/eco_b0.rst).
-The views of both revisions build and load in an empty top (runs/views.rst).
+The views of both revisions build and load in an empty top (runs/views.rst). Release 1.0 is
+commit 4ab5bd6: from a fresh clone of it both configurations gave SIGNOFF PASS under the release
+bars (runs/release.rst).
 
 A0 is nevertheless not signed off in full. The project's own clock check misses the plan's
 300 ps insertion in every cluster (470.7 to 509.3 ps at SS), its 30 ps skew in two clusters at SS
@@ -31,7 +33,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Figures name the run that made them (runs/runs.rst). The SRAMs have typical-only views, so every
 slack and power figure is an estimate. A0's figures come from run signoff-a0-3 and B0's from
-eco-b0-3 and signoff-b0-4, all at commit 865a5e7.
+eco-b0-3 and signoff-b0-4, all at commit 865a5e7. The release run release-1.0 (commit 4ab5bd6)
+gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +51,7 @@ eco-b0-3 and signoff-b0-4, all at commit 865a5e7.
 | SLVT share | at most 35% (25% planned on A0) | A0 9.9% (4,208 of 42,353 cells), B0 10.2% (4,333) | signoff-a0-3, eco-b0-3 |
 | Outline and utilization | die at most 77,700 um2, 50%, 4:1 | die 554.040 x 140.130 um (77,638 um2), core 551.880 x 137.970 um (4.0:1), 52.8% routed | signoff-a0-3 |
 | Static IR drop | at most 3% per rail | A0 1.01% on VDD, 1.25% on VSS; B0 1.03% and 1.27% | signoff-a0-3, signoff-b0-4 |
-| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran; no open or short in 45,352 nets | signoff-a0-3, signoff-b0-4 |
+| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran, nor in six more draws of 168 on A0 (overlap not computed); no open or short in 45,352 nets | signoff-a0-3, signoff-b0-4, drc-draws-a0 |
 | Power | none given | A0 142.2 mW at TT on the workload, B0 144.9 mW | signoff-a0-3, signoff-b0-4 |
 | Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | signoff-a0-3 |
 | Latency | at most 12 cycles | 11 cycles on every result | signoff-a0-3 |
@@ -94,7 +97,7 @@ shift through every chain, and the project's own floorplan, scan and constraint 
 | `make place`, `make report-place` | the flow through placement and scan stitching, and its timing, area and picture |
 | `make droute` | clock tree, repair, global and detailed routing (8 threads, about an hour to two and 30 GB) |
 | `make eco2`, `make eco3`, `make eco4` | the closing ECO on the extracted routed database: a repair round with an incremental reroute, threshold-voltage swaps with no reroute, then a slew round with an incremental reroute |
-| `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (three hours or more) |
+| `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about five hours from an empty build folder, most of it in detailed routing and the two rerouting ECO rounds) |
 | `make b0`, `make b0-equiv`, `make b0-signoff` | B0's ECO rounds on a copy of A0's final database, sign-off's equivalence and freeze checks on each round, and B0's whole sign-off |
 | `make views`, `make views-b0` | each revision's GDS, routed database, abstract LEF, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode |
 | `make integration-load`, `make integration-load-b0` | each revision's LEF and Liberty loaded as a macro in an empty top, its ports timed against their budgets |
