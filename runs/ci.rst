@@ -61,3 +61,8 @@ The lock check reported N/A in that clone, since the locked limits were not besi
 Run ``ci-cee378c``: the same on a fresh clone of commit cee378c (the slew round of the closing
 ECO and B0's finish from the last round), on 22 December. All four parts passed (``ci: 4
 passed, 0 failed``).
+
+Run ``ci-6ad9175``: the same on a fresh clone of commit 6ad9175 (the release record), with an
+empty HOME, on 22 December. All four parts passed (``ci: 4 passed, 0 failed``) in 725 s of wall
+time, with the same own-check figures of the placed design as ci-67c4148. The commits since
+cee378c change only documents, run records and signoff/pending.
