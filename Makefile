@@ -286,5 +286,11 @@ feed-points: pdn
 channel-usage: finish
 	@python3 scripts/channel_usage.py $(BUILD)/final/6_final.def
 
+# Hold-repair cells of a stage's database by launching and capturing unit (HOLD_STAGE=groute, say)
+HOLD_STAGE ?= final/6_final
+.PHONY: hold-cells
+hold-cells:
+	@HOLD_ODB=$(BUILD)/$(HOLD_STAGE).odb $(OPENROAD) scripts/hold_cells.tcl | sed -n '/^hold cells/,$$p'
+
 # Revision B0
 include eco/b0.mk

@@ -128,9 +128,28 @@ ECO guards
 The third ECO round (``flow/eco3.tcl``) stops if any cell changed other than by a swap between
 threshold-voltage flavours. On a copy of the script that also resized one of round two's repeaters
 after the swaps, run on round two's database, it stopped with ``third ECO round changed
-eco2_repeater_buffer_036596 from BUFx6f_ASAP7_75t_R to BUFx12f_ASAP7_75t_R`` and exit 1. The
-guards of rounds one and two, which stop on any router or antenna violation left, have not been
-seen to fail: both rounds ended at 0 violations since the guards were added.
+eco2_repeater_buffer_036596 from BUFx6f_ASAP7_75t_R to BUFx12f_ASAP7_75t_R`` and exit 1.
+
+The guards of the repair round and the slew round (``flow/eco2.tcl``, ``flow/eco4.tcl``) stop on
+any router or antenna violation left. Both rounds have ended at 0 violations in every build, so on
+22 December we cut each guard's lines out of its script as committed and ran them in tclsh on short
+route logs, with the antenna count given by hand rather than by ``check_antennas``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route log, antenna nets
+     - What the repair round's guard printed (the slew round's alike)
+   * - last line ``Number of violations = 0``, 0
+     - nothing, exit 0
+   * - last line ``Number of violations = 3``, 0
+     - ``repair round left 3 violations and 0 antenna nets``, exit 1
+   * - no count at all (a route stopped by ``DRT-1231``), 0
+     - ``repair round left unknown violations and 0 antenna nets``, exit 1
+   * - last line ``Number of violations = 0``, 2
+     - ``repair round left 0 violations and 2 antenna nets``, exit 1
+
+The guards have not been seen to fail inside an OpenROAD session on a real route.
 
 Integration load test
 ---------------------

@@ -110,8 +110,31 @@ Not covered
   computed, so the number of distinct windows checked is not known and the die has not been
   checked whole. B0's GDS had only the release run's draw.
 * The databases were not rebuilt from an empty build folder at the release commit, as described
-  above.
+  above. Run ``release-1.0-rebuild`` did that for A0 afterwards (below); B0 was not rebuilt from it.
 * The project's clock check fails on the plan's insertion (470.7 to 509.3 ps at SS against
   300 ps), skew within a cluster (two clusters at SS, three at FF, 53.9 ps at worst) and the
   derived lead of one SRAM (30.9 ps at FF against 32 ps). These are the open rows of
   signoff/pending.
+
+Rebuild from an empty build folder
+----------------------------------
+
+Run ``release-1.0-rebuild`` cloned commit 5b8e480, whose flow, RTL, constraints and sign-off
+configuration equal those of release commit 4ab5bd6 (the commits between them change only the
+README and run records), linked its build folder to an empty folder, and ran
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` on a new machine, 8 threads for routing and 4
+elsewhere. It started at 07:01 and gave its verdict at 11:22, 4 h 21 min in all (synthesis 103 s,
+placement 124 s, global route 426 s, detailed route 4,734 s, repair round 4,844 s, slew round
+3,550 s). Every stage summary equalled the earlier builds': global route +6.1 ps setup and
+-19.4 ps hold with 5,210 hold cells, detailed route 18,624 violations falling to 0 in the same
+seven iterations, 184 cells from the repair round, none from the swap round, 10 from the slew
+round, and the final database at +9.1 ps setup at SS, +9.4 ps hold at FF, 42,353 cells::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: own checks open: clock_insertion clock_skew clock_sram_lead clock_insertion clock_skew
+    signoff: parts that failed: signoff-clock
+
+The record check held all 19 committed figures of A0 to the rebuild. B0's rounds were started on
+the rebuilt database but had not finished when work stopped, so B0 has no rebuild from empty.
+

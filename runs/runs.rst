@@ -314,3 +314,25 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - nothing judged in any draw
      -
      - release.rst
+   * - release-1.0-rebuild
+     - 5b8e480 (flow of 4ab5bd6)
+     - clean clone, empty build folder: ``make signoff SIGNOFF_FLAGS="--release -j 8"`` for A0,
+       4 h 21 min; every stage figure equal to the earlier builds; SIGNOFF PASS, record 19 of 19
+     - +9.1 (B0 at 888.8 ps: -28.0 on A0's database)
+     - 0
+     - +9.4
+     - 0
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - die 77,638
+     - release.rst
+   * - hold-cells-trial
+     - 5b8e480 and one uncommitted line
+     - repair and global route from release-1.0-rebuild's tree with the kit's delay cells allowed:
+       2,986 hold cells at global route against 5,210
+     - +20.6 at global route
+     - 0
+     - -24.1 (17 endpoints) at global route
+     - 0
+     -
+     - cells 6,400.8
+     - hold_cells.rst

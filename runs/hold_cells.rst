@@ -1,0 +1,106 @@
+Hold-repair cells
+=================
+
+The final A0 database holds 5,324 hold cells against the well under 3,000 that the closure work
+aimed at. We counted them by the unit whose register launches the path that each one delays and the
+unit that captures it (``make hold-cells``, scripts/hold_cells.tcl, which looks through the port
+buffers so that a port's chain counts once). The counts below come from run ``release-1.0-rebuild``,
+the rebuild from an empty build folder, at the repair stage and at global route. Those stages gave
+exactly the figures of the earlier builds (5,091 cells after repair, 5,210 at global route), so the
+picture holds for the released database, which adds the closing ECO's 114.
+
+Where they are
+--------------
+
+Almost half sit on the 377 request inputs. Each input bit carries a chain of about six BUFx2::
+
+    hold cells 5210 in cordoba_fdb
+        5091  BUFx2_ASAP7_75t_R
+         119  BUFx4_ASAP7_75t_R
+    by launch and capture unit
+        1822  port req_flow -> u_request
+         420  u_group -> u_group
+         359  u_readback -> u_readback
+         325  port req_mac -> u_request
+         251  u_request -> u_request
+         188  u_readback -> u_group
+         170  u_request_pipe -> u_request_pipe
+          98  u_key_w1_h1 -> u_key_w1_h0
+          96  port req_tag -> u_request
+          93  port req_bd -> u_request
+
+The request ports with the scan inputs take 2,367 of the 5,210 cells at global route. The
+specification's port budget allows the data to change at the mean clock arrival (a minimum input
+delay of 0 ps), and that arrival is taken at a register's clock pin on the early side, while the
+input register's clock is taken on the late side. Before repair, at FF, the worst input misses hold
+by 58.5 ps::
+
+    334.6 ^ u_request_pipe.s5_wdata[29]$_DFF_P_/CLK     reference pin, early
+      0.0   input external delay
+    359.0 v u_request.s1_flow[126]$_DFF_P_/D             data arrival
+    402.1 ^ u_request.s1_flow[126]$_DFF_P_/CLK           late, 5% derate
+      8.0   clock uncertainty
+      7.5   library hold time
+    -58.5   slack (VIOLATED)
+
+Of the 67.5 ps between the two clock pins, about 37 ps is the 5% derate on either side, applied to
+the whole tree since no pessimism is removed between a port's reference pin and a register, and
+about 31 ps is the input register's clock arriving later than the mean. With the 15 ps hold margin
+of the repair stage, each input needs about 75 ps of delay at FF, and a BUFx2 gives about 13 ps
+there. The kit's delay cells HB1xp67 to HB4xp67 (HB4xp67 about 34 ps at FF with a light load) are
+outside the flow's cell set, since the platform's don't-use pattern ``*xp*_ASAP7*`` excludes them
+along with the weak gates.
+
+The other half sits on register paths inside and between clusters. The group region leads with 420,
+where the skew within the cluster is largest (46.6 ps at SS, 53.9 ps at FF in signoff-a0-3).
+
+Trial with the delay cells
+--------------------------
+
+Run ``hold-cells-trial`` took the tree of release-1.0-rebuild (its cts.odb) and ran the repair,
+scan-shift hold and global-route stages of the same flow with one added line in ``set_stage_rules``
+(flow/backend.tcl), not committed::
+
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+Repair then used HB4xp67 alone::
+
+    [INFO RSZ-0046] Found 2578 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2924 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Flow as released (release-1.0-rebuild)
+     - Delay cells allowed (hold-cells-trial)
+   * - hold cells
+     - 5,210
+     - 2,986
+   * - of them on request and scan inputs
+     - 2,367
+     - 758
+   * - cells (taps and fill apart), cell area
+     - 42,159, 6,493.5 um2
+     - 39,921, 6,400.8 um2
+   * - setup at SS, 925.9 ps
+     - +6.1 ps
+     - +20.6 ps
+   * - hold at FF
+     - -19.4 ps, 9 endpoints
+     - -24.1 ps, 17 endpoints
+   * - global-route overflow, wire use
+     - 0, 21.55%
+     - 0, 21.38%
+
+The trial gains 14.5 ps of setup at global route and removes 2,224 cells. Its worst hold miss at FF
+is of the kind that the closing ECO repairs on the released database, a result channel's read
+register into a group memory's address register (``u_result_w0.s6_rdata[6]`` to
+``u_group.g_pins[0].u_pins.addr[6]``). It was not routed, so its routed timing, its closing ECO and
+B0 on it are unknown.
+
+The change was not taken into A0. Release 1.0 is signed off on the flow as it stands, B0 freezes
+A0's database, and the trial alone still leaves about 3,000 hold cells once the closing ECO adds its
+own. Reaching well under 3,000 also needs the input registers clocked ahead of the mean arrival,
+within the specification's port-register skew of 46.3 ps (18.4 ps used in signoff-a0-3), which is a
+change to the clock tree. Both are listed as open in the README.
