@@ -119,13 +119,19 @@ proc restore_hold {floor masters} {
     return $restored
 }
 
-# Guard
-# Every change since $masters must be a swap between flavours of one cell, with nothing added or
-# removed. ECO_CASE names a bad-input case from tests/cases/eco_b0, which damages the database first.
-proc check_swaps_only {masters round} {
+# Bad-input case
+# ECO_CASE names a case from tests/cases/eco_b0. It damages the database after the round's own
+# hold repair, so that both the hold floor and the swap guard below meet it.
+proc apply_case {} {
     if {[info exists ::env(ECO_CASE)]} {
         source $::env(ECO_CASE)
     }
+}
+
+# Guard
+# Every change since $masters must be a swap between flavours of one cell, with nothing added or
+# removed.
+proc check_swaps_only {masters round} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         set name [$inst getName]

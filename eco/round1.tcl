@@ -28,8 +28,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 set hold_floor 5.0
 set restored [restore_hold $hold_floor $masters]
 puts "round1: $restored cells restored for hold under $hold_floor ps"
+apply_case
 if {[least_hold] < min($hold_floor, $hold_start)} {
-    error "round1: hold [least_hold] ps is under $hold_floor ps"
+    error "round1 hold [least_hold] ps is under $hold_floor ps"
 }
 
 check_swaps_only $masters round1

@@ -52,8 +52,9 @@ puts "round2: $count gates to SLVT, $held kept for hold"
 
 set restored [restore_hold $hold_floor $masters]
 puts "round2: $restored cells restored for hold under $hold_floor ps"
+apply_case
 if {[least_hold] < min($hold_floor, $hold_start)} {
-    error "round2: hold [least_hold] ps is under $hold_floor ps"
+    error "round2 hold [least_hold] ps is under $hold_floor ps"
 }
 
 check_swaps_only $masters round2

@@ -14,8 +14,9 @@ worst_path_reports $build_dir/reports/tree_paths.txt
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 
 # Hold
-# The SRAM inputs need about 50 ps of hold, so most of the buffers land on the pin registers' paths.
-# The margin covers the step from estimated to extracted parasitics.
+# The SRAM clocks lead their pin registers, so no hold buffer goes on an SRAM input. Nearly half
+# of the buffers go on the request inputs, whose hold counts from the mean clock arrival. The
+# margin covers the step from estimated to extracted parasitics.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
 
 # Legalization
