@@ -17,7 +17,8 @@ this machine, as CI runs it. It took 19 min 55 s of wall time (34 min of CPU).
        repair_cycles 2,646 (workload) and 16,392 at most (test=starve)
    * - coverage
      - lines 100% (462 of 462), branches 99.2% (128 of 129); the one branch not reached is the
-       reset of the second synchronizer flop in rtl/fdb_reset_sync.sv, line 28
+       test_mode side of the reset select in rtl/fdb_reset_sync.sv, line 28, since the bench
+       never sets test_mode
    * - mutants
      - 30 of 30 caught (1 proved equivalent, 4 set aside by rule), 20 of 20 control mutants
        caught (3 set aside by rule)
@@ -66,3 +67,22 @@ Run ``ci-6ad9175``: the same on a fresh clone of commit 6ad9175 (the release rec
 empty HOME, on 22 December. All four parts passed (``ci: 4 passed, 0 failed``) in 725 s of wall
 time, with the same own-check figures of the placed design as ci-67c4148. The commits since
 cee378c change only documents, run records and signoff/pending.
+
+Run ``ci-9de315c``: the same on a fresh clone of commit 9de315c (the hold-floor case of B0's
+rounds and a corrected comment in the repair stage), with an empty HOME, on 22 December. All four
+parts passed (``ci: 4 passed, 0 failed``) in 10 min 41 s of wall time, with the same own-check
+figures of the placed design as ci-67c4148.
+
+What the bench does not cover
+-----------------------------
+
+The bench runs the design as built, with SLOTS = 8, in the functional mode. SLOTS = 4, which the
+RTL accepts, has never been simulated, because the bench's top passes no parameter to the design.
+Scan shift is tested only by the own scan-shift run on the stitched and final netlists. Metastable
+settling in the synchronizers is not simulated, so the reset and event FIFO crossings rest on
+sign-off's crossing check and on the one-edge spread that the specification allows at each reset
+release. The repair test writes group rows one to three free cycles after the sweep's position,
+and test_held_sweep writes the row that a sweep holds, but no test places a write in the very
+cycle in which a sweep decides its write-back, and whether the random runs reach that cycle was
+not measured. The one branch that coverage does not reach is the reset select under test_mode
+(above), which only the scan-shift run drives, on the netlist.

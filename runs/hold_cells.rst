@@ -101,6 +101,21 @@ B0 on it are unknown.
 
 The change was not taken into A0. Release 1.0 is signed off on the flow as it stands, B0 freezes
 A0's database, and the trial alone still leaves about 3,000 hold cells once the closing ECO adds its
-own. Reaching well under 3,000 also needs the input registers clocked ahead of the mean arrival,
-within the specification's port-register skew of 46.3 ps (18.4 ps used in signoff-a0-3), which is a
-change to the clock tree. Both are listed as open in the README.
+own.
+
+What would reach well under 3,000
+---------------------------------
+
+This part is reasoning from the figures above, not a run. Sign-off allows each port register to
+sit up to 5% of the period (46.3 ps at 925.9 ps) from the mean arrival, and the 666 port
+registers sit between 8.2 ps early and 16.0 ps late at SS after repair (``clock_repair_ss.txt`` of
+release-1.0-rebuild-2). Hung on a shallower branch of the west region's tree, the input registers
+could be clocked about 40 ps ahead of the mean at SS, which is 45 to 55 ps earlier than now at SS
+and about 30 ps at FF. The worst input would then need about 45 ps of delay at FF with the repair
+margin, where it needs 75 ps now, so one HB4xp67 would serve most inputs in place of two. That
+saves at most about 380 cells of the trial's 758 on the inputs and leaves about 2,600 at global
+route. The other half of the hold cells sits on register paths inside and between clusters (the
+group region, the read-back registers), and their number follows the skew within the clusters,
+which the tree does not meet (signoff/pending, clock_skew). Well under 3,000 therefore needs the
+delay cells, the early input branch and a tree that meets the planned skew, together in a new A0
+build.
