@@ -58,10 +58,10 @@ fi; \
 echo "$(1) $$((SECONDS - start)) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: ci ci-function xcheck scan-shift synth floorplan pdn scan place stitch report-place ci-flow check-design clean-flow
+.PHONY: ci ci-function xcheck bench-slots scan-shift synth floorplan pdn scan place stitch report-place ci-flow check-design clean-flow
 
 # The test command of continuous integration. Every part runs, and the last line counts them.
-CI_PARTS := ci-function ci-flow xcheck scan-shift
+CI_PARTS := ci-function ci-flow xcheck bench-slots scan-shift
 ci:
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
@@ -149,6 +149,10 @@ clean-flow:
 # Four-state power-up reset simulation of the RTL
 xcheck:
 	scripts/xcheck.sh
+
+# The testbench with four slots a bucket, which the RTL accepts but the block does not build
+bench-slots:
+	scripts/bench_slots.sh -s 4
 
 # Scan shift through every chain of the stitched design
 scan-shift: stitch

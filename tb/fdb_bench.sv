@@ -49,6 +49,7 @@ package fdb_bench_pkg;
     real          period_ns;
     string        test_name;
     int           seed;
+    int           slots;
     fdb_ref_model model;
     bit [63:0]    rng_state;
     int           errors;
@@ -710,8 +711,7 @@ package fdb_bench_pkg;
       fdb_pick_t picks[$];
       model.lookup_picks(look, picks);
       if (picks.size() != 1 || picks[0].hit != hit || picks[0].dest != dest || look.perr != perr)
-        bench_error($sformatf({"table for bd 0x%04h mac 0x%012h gives %0d/0x%03h perr %0d,",
-                               " intended %0d/0x%03h perr %0d"},
+        bench_error($sformatf("table for bd 0x%04h mac 0x%012h gives %0d/0x%03h perr %0d, intended %0d/0x%03h perr %0d",
                               key.bd, key.mac, picks[0].hit, picks[0].dest, look.perr, hit, dest, perr));
     endfunction
 
@@ -1054,12 +1054,13 @@ package fdb_bench_pkg;
       for (int n = 0; n < 16; n++)
         send_readback(row_bd(n, rows[n]));
 
-      // Slot mapping over all eight slots of buckets in both ways and both banks
+      // Slot mapping over every slot of buckets in both ways and both banks, and with four slots
+      // in both halves of each key memory pair
       for (int way = 0; way < 2; way++)
-        for (int bank = 0; bank < 2; bank++) begin
-          bkt = 256 * bank + rand_below(256);
-          for (slot = 0; slot < 8; slot++) begin
-            bit [11:0] dest = {1'(way), 1'(bank), 3'(slot), 7'(rand64())};
+        for (int part = 0; part < ((model.slots == 4) ? 4 : 2); part++) begin
+          bkt = 256 * part + rand_below(256);
+          for (slot = 0; slot < model.slots; slot++) begin
+            bit [11:0] dest = {1'(way), 1'(part), 3'(4 * (part / 2) + slot), 7'(rand64())};
             key = key_for_bucket(way, bkt);
             put_key(way, bkt, slot, make_key(key.bd, key.mac));
             put_entry(way, bkt, slot, make_direct(dest));
@@ -1096,8 +1097,8 @@ package fdb_bench_pkg;
 
       // Both ways match and way 0 wins
       for (int i = 0; i < 3; i++) begin
-        int slot0 = (i == 0) ? 5 : (i == 1) ? 0 : 7;
-        int slot1 = (i == 0) ? 0 : (i == 1) ? 7 : 3;
+        int slot0 = ((i == 0) ? 5 : (i == 1) ? 0 : 7) % model.slots;
+        int slot1 = ((i == 0) ? 0 : (i == 1) ? 7 : 3) % model.slots;
         bit [11:0] dest0 = 12'h100 + 12'(i);
         bit [11:0] dest1 = 12'h200 + 12'(i);
         int b0, b1;
@@ -1124,8 +1125,10 @@ package fdb_bench_pkg;
       // Lowest matching slot wins, across the two halves too
       for (int i = 0; i < 4; i++) begin
         int way = i % 2;
-        int low = (i == 0) ? 3 : (i == 1) ? 1 : (i == 2) ? 0 : 2;
-        int high = (i == 0) ? 4 : (i == 1) ? 6 : (i == 2) ? 7 : 3;
+        int first = ((i == 0) ? 3 : (i == 1) ? 1 : (i == 2) ? 0 : 2) % model.slots;
+        int second = ((i == 0) ? 4 : (i == 1) ? 6 : (i == 2) ? 7 : 3) % model.slots;
+        int low = (first < second) ? first : second;
+        int high = (first < second) ? second : first;
         key = random_key();
         bkt = model.bucket(way, key.bd, key.mac);
         while (get_key(way, bkt, low)[63] || get_key(way, bkt, high)[63]) begin
@@ -2108,7 +2111,11 @@ package fdb_bench_pkg;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-      model = new(8, period_ns);
+      // The bench cannot read the design's SLOTS, which the netlists lack, so a four-slot build
+      // is run with +slots=4
+      if (!$value$plusargs("slots=%d", slots))
+        slots = 8;
+      model = new(slots, period_ns);
       check_hashes();
       for (int i = 0; i < 48; i++) begin
         bit [11:0] leaf;

@@ -88,8 +88,9 @@ ASAP7 kit, OpenROAD, Yosys (with its built-in slang reader), Verilator, Icarus V
 
 This is what `.ci/run` calls on a clean checkout. It runs `signoff run signoff/cordoba_fdb.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching
-with its checks, `signoff run --early` on the placed database, the four-state reset run, the scan
-shift through every chain, and the project's own floorplan, scan and constraint checks.
+with its checks, `signoff run --early` on the placed database, the four-state reset run, the
+testbench on a four-slot build of the RTL (`make bench-slots`), the scan shift through every chain,
+and the project's own floorplan, scan and constraint checks.
 
 ## Other targets
 
