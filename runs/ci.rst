@@ -91,7 +91,7 @@ Four slots a bucket
 The RTL accepts SLOTS = 4, which the block does not build. Sign-off forbids a bench that overrides
 the design's parameters, and its netlist and mutant runs have no SLOTS to set, so
 ``make bench-slots`` (scripts/bench_slots.sh) compiles the bench in Verilator against a copy of
-the top with SLOTS = 4 and tells the bench by ``+slots=4``. It is part of CI from commit 4d1c2e0 on.
+the top with SLOTS = 4 and tells the bench by ``+slots=4``. It is part of CI from commit 4a520f0 on.
 
 Its first run, on 22 December, failed ``test=basic``: the bench's own table check stopped with
 ``table for bd 0x3ebf mac 0x58fc9e256582 gives 1/0x000 perr 0, intended 1/0x100 perr 0``, since
