@@ -131,3 +131,7 @@ and sign-off's bench, coverage and mutants as below). All eight runs then passed
 
 The four-slot build run with ``+slots=8`` fails ``test=basic`` with 5 errors, so a bench that
 expects the wrong bucket size is seen. test=starve was not run with four slots.
+
+Run ``ci-4a520f0``: the same on a fresh clone of the commit after 4a520f0 (the four-slot bench run
+added to CI), with an empty HOME, on 22 December. All five parts passed (``ci: 5 passed, 0
+failed``) in 10 min 50 s of wall time; the four-slot part took 17 s.
