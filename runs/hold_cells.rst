@@ -103,19 +103,76 @@ The change was not taken into A0. Release 1.0 is signed off on the flow as it st
 A0's database, and the trial alone still leaves about 3,000 hold cells once the closing ECO adds its
 own.
 
-What would reach well under 3,000
----------------------------------
+Trial with an early branch for the input registers
+--------------------------------------------------
 
-This part is reasoning from the figures above, not a run. Sign-off allows each port register to
-sit up to 5% of the period (46.3 ps at 925.9 ps) from the mean arrival, and the 666 port
-registers sit between 8.2 ps early and 16.0 ps late at SS after repair (``clock_repair_ss.txt`` of
-release-1.0-rebuild-2). Hung on a shallower branch of the west region's tree, the input registers
-could be clocked about 40 ps ahead of the mean at SS, which is 45 to 55 ps earlier than now at SS
-and about 30 ps at FF. The worst input would then need about 45 ps of delay at FF with the repair
-margin, where it needs 75 ps now, so one HB4xp67 would serve most inputs in place of two. That
-saves at most about 380 cells of the trial's 758 on the inputs and leaves about 2,600 at global
-route. The other half of the hold cells sits on register paths inside and between clusters (the
-group region, the read-back registers), and their number follows the skew within the clusters,
-which the tree does not meet (signoff/pending, clock_skew). Well under 3,000 therefore needs the
-delay cells, the early input branch and a tree that meets the planned skew, together in a new A0
-build.
+Sign-off allows each port register to sit up to 5% of the period (46.3 ps at 925.9 ps) from the
+mean arrival, and the 666 port registers sat between 8.2 ps early and 16.0 ps late at SS after
+repair in release-1.0-rebuild-2 (``clock_repair_ss.txt``). Run ``hold-cells-trial-2`` used that
+room. It started from the stitched database of that run, kept the delay cells of the first trial, and
+changed the tree stage (flow/cts.tcl) in a work tree, not committed: the 376 registers that a
+request port reaches through buffers went on a second root of the west region,
+``clock_local_inputs``, driven from the west region's trunk tap and grown by the builder like the
+other roots, and the branch balancing aimed that root 35 ps ahead of the latest branch instead of
+level with it. The builder's own tree for 376 registers came out 39 ps ahead, so no delay buffer
+went in front of it. Then came the repair, scan-shift hold and global-route stages as committed.
+The tree stage's branch means, and the clock report after repair at SS::
+
+    branch clock_local_west                                          498.1 ps
+    branch clock_local_inputs                                        463.1 ps
+
+    clock          mean    ports earliest   latest  furthest port register
+    core_clk      503.3      666    -43.0     14.2  u_request.s1_flow[210]$_DFF_P_/CLK +43.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Flow as released
+     - Delay cells
+     - Delay cells and early inputs
+   * - hold cells
+     - 5,210
+     - 2,986
+     - 2,634
+   * - of them on request and scan inputs
+     - 2,367
+     - 758
+     - 383
+   * - cells (taps and fill apart)
+     - 42,159
+     - 39,921
+     - 39,584
+   * - setup at SS, 925.9 ps
+     - +6.1 ps
+     - +20.6 ps
+     - +40.1 ps
+   * - hold at FF
+     - -19.4 ps, 9 endpoints
+     - -24.1 ps, 17 endpoints
+     - -28.6 ps, 14 endpoints
+   * - furthest port register from the mean after repair, SS and FF
+     - 16.0 and 14.9 ps (late)
+     - not reported
+     - 43.0 and 24.7 ps (early)
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+
+Each input now takes about one HB4xp67, and the worst hold miss at FF is again a result channel's
+read register into a group memory's address register (``u_result_w0.s6_rdata[7]`` to
+``u_group.g_pins[3].u_pins.addr[7]``), which the closing ECO repairs. The worst setup path moved to
+a key channel's read into the read-back stage (``u_key_w1_h0.s6_read`` to
+``u_readback.s7_data[160]``). The setup gain is not all the early inputs' doing, since the
+delay cells change the placement of the whole repair stage; it was not separated.
+
+The trial stays outside A0 for the same reasons as the first one, and it has three costs that a
+new A0 build would have to settle. The furthest input register sits 43.0 ps from the mean at SS,
+close to sign-off's 46.3 ps, and sign-off did not judge the trial. The project's clock check counts
+the early branch into the west region's skew (55.2 ps at SS), so that check would need the input
+registers as a cluster of their own, with their lead stated in the specification as the SRAM lead
+is. And the trial was not routed. With the closing ECO's usual 100 or so, it points to about 2,750
+hold cells: under 3,000, but not well under. The rest sits on register paths inside and between
+clusters (346 in the group region, 288 in the read-back registers), and their number follows the
+skew within the clusters, which the tree does not meet (signoff/pending, clock_skew).

@@ -336,3 +336,16 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - cells 6,400.8
      - hold_cells.rst
+   * - hold-cells-trial-2
+     - 8e13349 and an uncommitted change to the tree stage
+     - tree, repair and global route from release-1.0-rebuild-2's stitched database, with the
+       delay cells and a root of their own for the 376 input registers, 39 ps ahead: 2,634 hold
+       cells at global route, 383 of them on the inputs; furthest port register 43.0 ps from the
+       mean at SS
+     - +40.1 at global route
+     - 0
+     - -28.6 (14 endpoints) at global route
+     - 0
+     -
+     - cells 6,367.5
+     - hold_cells.rst
