@@ -210,6 +210,23 @@ e896d18, and each stopped round one with exit 1:
 
 The first version of the guard compared instance counts before names, so the added buffer
 stopped the round with ``180320 instances, 180319 at the start``. It now names added cells first.
-The rounds' hold floor, which stops a round whose least hold slack ends under 5 ps, has not been
-seen to fail. The round undoes its own swaps on every hold path under the floor first, so only a
-change outside the round could reach it.
+
+The rounds also stop when the least hold slack ends under 5 ps (the hold floor). A round undoes
+its own swaps on every hold path under the floor first, so only a change outside the round can
+reach it, and the case is therefore applied after that repair, ahead of both the floor and the
+guard (from commit 9de315c on). The fourth case, register_slvt.tcl, swaps the launching register
+of the least-hold path at FF to its SLVT flavour, a change that the guard itself allows. On A0's
+final database of run release-1.0-rebuild-2, ``make b0-cases`` ran all four cases in 7 min 36 s,
+and each stopped round one with exit 1 and the expected message::
+
+    case: case_added_buffer added
+    Error: round1.tcl, 36 round1 added case_added_buffer
+    case: u_readback.s10_data\[243\]$_SDFF_PP0_ from SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, its path 9.4 ps of hold before, least hold -1.0 ps after
+    Error: round1.tcl, 34 round1 hold -0.963285 ps is under 5.0 ps
+    case: FILLER_0_6580 removed
+    Error: round1.tcl, 36 round1 removed 1 instances
+    case: wire20189 resized to BUFx12f_ASAP7_75t_L
+    Error: round1.tcl, 36 round1 changed wire20189 from BUFx4f_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+
+Moving the case ahead of the floor changes nothing in a round run without a case, but B0 of the
+release was made by the rounds of commit 4ab5bd6, which apply the case inside the guard.

@@ -110,7 +110,8 @@ Not covered
   computed, so the number of distinct windows checked is not known and the die has not been
   checked whole. B0's GDS had only the release run's draw.
 * The databases were not rebuilt from an empty build folder at the release commit, as described
-  above. Run ``release-1.0-rebuild`` did that for A0 afterwards (below); B0 was not rebuilt from it.
+  above. Run ``release-1.0-rebuild`` did that for A0 afterwards, and run ``release-1.0-rebuild-2``
+  for both revisions at the release commit itself (below).
 * The project's clock check fails on the plan's insertion (470.7 to 509.3 ps at SS against
   300 ps), skew within a cluster (two clusters at SS, three at FF, 53.9 ps at worst) and the
   derived lead of one SRAM (30.9 ps at FF against 32 ps). These are the open rows of
@@ -138,3 +139,59 @@ round, and the final database at +9.1 ps setup at SS, +9.4 ps hold at FF, 42,353
 The record check held all 19 committed figures of A0 to the rebuild. B0's rounds were started on
 the rebuilt database but had not finished when work stopped, so B0 has no rebuild from empty.
 
+
+Both revisions from an empty build folder at the release commit
+---------------------------------------------------------------
+
+Run ``release-1.0-rebuild-2`` cloned the release commit 4ab5bd6 itself on a new machine (Debian
+13, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d), linked its build folder to an empty folder, and ran
+``make finish``, then ``make signoff SIGNOFF_FLAGS="--release -j 8"`` for A0 and, beside it,
+``make b0``, ``make b0-signoff SIGNOFF_FLAGS=--release`` and ``make b0-equiv`` for B0, then
+``make views-b0`` and the load test of both revisions. Detailed routing and the two rerouting ECO
+rounds ran at their fixed 8 threads, the other stages at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - ``make finish`` (synthesis to GDS)
+     - every stage summary equal to release-1.0-rebuild: global route +6.1 ps setup, -19.4 ps
+       hold at FF, 5,210 hold cells, overflow 0; detailed route 0 violations; repair round 184
+       cells; final +9.1 ps setup at SS, +9.4 ps hold at FF, 42,353 cells, 5,324 hold cells
+     - 4 h 18 min (synthesis 108 s, placement 139 s, global route 534 s, detailed route
+       5,261 s, repair round 4,991 s, slew round 3,781 s)
+   * - ``make signoff`` for A0, with the views
+     - ``SIGNOFF PASS cordoba_fdb: 29 passed``, record 19 of 19; own parts: scan shift,
+       four-state reset and design check pass, clock check fails (open)
+     - 28 min
+   * - ``make b0``
+     - B0 at 888.8 ps: +5.8 ps setup at SS, +9.4 ps hold at FF, SLVT 10.2% (4,333 of 42,353)
+     - 4 min
+   * - ``make b0-signoff``, ``make b0-equiv``
+     - ``SIGNOFF PASS cordoba_fdb_b0: 30 passed``, frozen 10 of 10, record 20 of 20, touched
+       0.30%; ``check slvt: ok (10.2% of 42353 cells)``. Each round's own database: equivalence
+       6 of 6, frozen 10 of 10, placement and slack pass; its goals fail only on the three bench
+       figures, which a run limited to those checks does not measure, as in runs/eco_b0.rst
+     - 35 min and 4 min
+   * - ``make views-b0``, load tests of A0 and B0
+     - load test PASS at SS and FF for both; B0's abstract equals A0's byte for byte
+     - 3 min
+
+The whole release, from an empty folder to both verdicts, took 5 h 1 min. The figures of the table
+above and of runs/signoff.csv came out the same. Sign-off's own lines::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: own checks open: clock_insertion clock_skew clock_sram_lead clock_insertion clock_skew
+    signoff: parts that failed: signoff-clock
+
+    PASS  frozen       10 of 10 items passed, 197 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+The clock check's figures are those of signoff/pending (470.7 to 509.3 ps mean insertion at SS,
+group region skew 46.6 ps at SS and 53.9 ps at FF, u_group_mem1 lead 30.9 ps at FF). The commits
+after 4ab5bd6 change no stage of A0's database except by comments and, in B0's rounds, the place
+where a bad-input case is applied, so a build at a later commit gives the same databases; that
+was not rebuilt a third time.

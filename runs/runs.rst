@@ -325,6 +325,18 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 router; deck nothing judged in 168 of 840 windows
      - die 77,638
      - release.rst
+   * - release-1.0-rebuild-2
+     - 4ab5bd6 (release)
+     - clean clone, empty build folder, new machine: A0 to GDS in 4 h 18 min, ``make signoff``
+       SIGNOFF PASS (record 19 of 19), B0 SIGNOFF PASS at 888.8 ps (record 20 of 20, touched
+       0.30%), each round equivalent; views of both load; 5 h 1 min in all
+     - +9.1 (B0 at 888.8 ps: +5.8)
+     - 0
+     - +9.4
+     - 0
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - die 77,638
+     - release.rst
    * - hold-cells-trial
      - 5b8e480 and one uncommitted line
      - repair and global route from release-1.0-rebuild's tree with the kit's delay cells allowed:

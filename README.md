@@ -18,8 +18,9 @@ database the `signoff` command gives SIGNOFF PASS (run signoff-a0-3), as it does
 that database by 125 threshold swaps and timed at 888.8 ps (run signoff-b0-4, runs/eco_b0.rst).
 The views of both revisions build and load in an empty top (runs/views.rst). Release 1.0 is
 commit 4ab5bd6: from a fresh clone of it both configurations gave SIGNOFF PASS under the release
-bars (runs/release.rst), and A0 rebuilt from an empty build folder gave the same figures and
-SIGNOFF PASS (run release-1.0-rebuild, 4 h 21 min).
+bars (runs/release.rst). Both revisions rebuilt from an empty build folder at that commit on a
+new machine gave the same figures and SIGNOFF PASS at their own clocks (run release-1.0-rebuild-2,
+5 h 1 min).
 
 A0 is nevertheless not signed off in full. The project's own clock check misses the plan's
 300 ps insertion in every cluster (470.7 to 509.3 ps at SS), its 30 ps skew in two clusters at SS
@@ -34,8 +35,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Figures name the run that made them (runs/runs.rst). The SRAMs have typical-only views, so every
 slack and power figure is an estimate. A0's figures come from run signoff-a0-3 and B0's from
-eco-b0-3 and signoff-b0-4, all at commit 865a5e7. The release run release-1.0 (commit 4ab5bd6)
-gave the same figures.
+eco-b0-3 and signoff-b0-4, all at commit 865a5e7. The release runs release-1.0 and
+release-1.0-rebuild-2 (commit 4ab5bd6, the latter from an empty build folder) gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
