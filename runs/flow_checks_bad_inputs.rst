@@ -149,7 +149,10 @@ route logs, with the antenna count given by hand rather than by ``check_antennas
    * - last line ``Number of violations = 0``, 2
      - ``repair round left 0 violations and 2 antenna nets``, exit 1
 
-The guards have not been seen to fail inside an OpenROAD session on a real route.
+The guards have not been seen to fail inside an OpenROAD session on a real route. The one real
+route that stopped, the repair round of run ``hold-cells-trial-2-route`` (runs/hold_cells.rst), ended
+on the router's own ``DRT-1231`` error before the guard's lines were reached. The stage exited 1 and
+wrote no database, which is the outcome that the guard's third row stands for.
 
 Integration load test
 ---------------------

@@ -172,7 +172,77 @@ new A0 build would have to settle. The furthest input register sits 43.0 ps from
 close to sign-off's 46.3 ps, and sign-off did not judge the trial. The project's clock check counts
 the early branch into the west region's skew (55.2 ps at SS), so that check would need the input
 registers as a cluster of their own, with their lead stated in the specification as the SRAM lead
-is. And the trial was not routed. With the closing ECO's usual 100 or so, it points to about 2,750
-hold cells: under 3,000, but not well under. The rest sits on register paths inside and between
-clusters (346 in the group region, 288 in the read-back registers), and their number follows the
-skew within the clusters, which the tree does not meet (signoff/pending, clock_skew).
+is. And the trial was not routed at first (its route follows below). With the closing ECO's
+usual 100 or so, it points to about 2,750 hold cells: under 3,000, but not well under. The rest
+sits on register paths inside and between clusters (346 in the group region, 288 in the read-back
+registers), and their number follows the skew within the clusters, which the tree does not meet
+(signoff/pending, clock_skew).
+
+Second trial routed
+-------------------
+
+Run ``hold-cells-trial-2-route`` took the second trial's global-route database on through the
+detailed route and the closing ECO's repair round, with the flow of commit 532973c and the delay
+cells allowed (the tree stage's change acts only before global route). Detailed routing at 8
+threads ended clean in 78 minutes against the release build's 85::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 977934 um.
+
+Extracted, before the repair round (``eco2_before.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build (release-1.0-rebuild-2)
+     - Second trial
+   * - hold cells
+     - 5,210
+     - 2,634
+   * - setup at SS, 925.9 ps
+     - -3.0 ps, TNS -3.0 ps, 1 endpoint
+     - -29.1 ps, TNS -47.8 ps, 2 endpoints
+   * - hold at FF
+     - -10.2 ps, TNS -51.4 ps, 12 endpoints
+     - -7.6 ps, TNS -23.8 ps, 7 endpoints
+   * - setup at FF, hold at SS
+     - +258.9 ps, +18.4 ps
+     - +225.4 ps, +18.7 ps
+   * - wire length, detailed-route time
+     - 985,923 um, 85 min
+     - 977,934 um, 78 min
+
+Setup fell by 69 ps from global route (+40.1 ps) to the extracted route, where the release build
+fell by 9. The worst path, ``u_key_w1_h1.s5_bank`` to ``u_key_w1_h1.s6_match[1]``, spends 232 ps
+at one XOR2x2 behind a BUFx5 that drives 44 fF of routed wire. We did not look further into why
+that net came out longer than at global route. The repair round mended both setup endpoints with
+14 resizes (13 of them threshold swaps) and 3 pin swaps, and the hold endpoints with 51 buffers::
+
+    final |       0 |      14 |        0 |      0 |     3 |    +0.0% |   11.558 |        0.0 |        0.0 |      0 | u_readback.s7_data\[253\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 52 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 51 hold buffers.
+
+That would make 2,685 hold cells after the round, where the release build's round added 114.
+
+The round's incremental route did not finish. In its second optimization pass the router stopped
+the session::
+
+    [ERROR DRT-1231] Pin u_request.s3_wdata\[225\]$_DFF_P_/D does not have access point
+    Error: eco2.tcl, 189 DRT-1231
+
+The stage failed, so no database was written. We ran it again with the neighbour rule of the
+rerouting widened to the rows above and below each rerouted cell (a change to the copy of
+``flow/eco2.tcl``, not committed), and it stopped at the same pin in the same pass after
+77 minutes. A replay of the round up to the route then showed that neither that register, its D
+net (``u_request.s2_wdata[225]``) nor any cell within 3 um of it in its own row or the rows beside
+it had changed or lost its wires. The router lost an access point on an untouched pin. The next
+step would be to destroy that pin's net as well and route again in a new session. We did not run
+it, so the trial has no closing ECO, no slew round, no final database and no sign-off run, and its
+port-register skew after routing was not measured. A clock report read with the routed SPEF was
+discarded, since the repair round renames nets before that SPEF is written and the report's
+database still had the old names.
+
+The trial points to the same conclusion as before: the delay cells and the early input root halve
+the hold cells and keep about 2,700 after repair, with the closing ECO's repair round needing a
+route that survives DRT-1231 on untouched pins. A0 stays as released.

@@ -49,7 +49,7 @@ release-1.0-rebuild-2 (commit 4ab5bd6, the latter from an empty build folder) ga
 | Clock slew | 60 ps at TT | 59.3 ps | signoff-a0-3 |
 | Port-register skew | 5% of the period | 18.4 ps of 46.3 at SS (core_clk) | signoff-a0-3 |
 | Clock insertion and skew within a cluster | 300 ps and 30 ps planned | mean 470.7 to 509.3 ps at SS, missed; skew 17.5 to 46.6 ps at SS, over 30 ps in 2 of 8 clusters | signoff-a0-3 |
-| Hold-repair cells | well under 3,000 asked | 5,324, missed; 2,367 of them on the request and scan inputs at global route. Trials to global route only, not in A0: 2,986 with the kit's delay cells, 2,634 with an early clock branch for the input registers as well (runs/hold_cells.rst) | signoff-a0-3, release-1.0-rebuild, hold-cells-trial, hold-cells-trial-2 |
+| Hold-repair cells | well under 3,000 asked | 5,324, missed; 2,367 of them on the request and scan inputs at global route. Trials, not in A0: 2,986 at global route with the kit's delay cells, 2,634 with an early clock branch for the input registers as well, the same routed and about 2,685 after the closing ECO's repair round, whose incremental route then stopped on DRT-1231 (runs/hold_cells.rst) | signoff-a0-3, release-1.0-rebuild, hold-cells-trial, hold-cells-trial-2, hold-cells-trial-2-route |
 | SLVT share | at most 35% (25% planned on A0) | A0 9.9% (4,208 of 42,353 cells), B0 10.2% (4,333) | signoff-a0-3, eco-b0-3 |
 | Outline and utilization | die at most 77,700 um2, 50%, 4:1 | die 554.040 x 140.130 um (77,638 um2), core 551.880 x 137.970 um (4.0:1), 52.8% routed | signoff-a0-3 |
 | Static IR drop | at most 3% per rail | A0 1.01% on VDD, 1.25% on VSS; B0 1.03% and 1.27% | signoff-a0-3, signoff-b0-4 |
