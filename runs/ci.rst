@@ -135,3 +135,7 @@ expects the wrong bucket size is seen. test=starve was not run with four slots.
 Run ``ci-4a520f0``: the same on a fresh clone of the commit after 4a520f0 (the four-slot bench run
 added to CI), with an empty HOME, on 22 December. All five parts passed (``ci: 5 passed, 0
 failed``) in 10 min 50 s of wall time; the four-slot part took 17 s.
+
+Run ``ci-430ec05``: the same on a fresh clone of commit 430ec05 (the routed hold-cell trial's
+record), with an empty HOME, on 23 December. All five parts passed (``ci: 5 passed, 0 failed``) in
+9 min 51 s of wall time.
