@@ -239,10 +239,16 @@ net (``u_request.s2_wdata[225]``) nor any cell within 3 um of it in its own row 
 it had changed or lost its wires. The router lost an access point on an untouched pin. The next
 step would be to destroy that pin's net as well and route again in a new session. We did not run
 it, so the trial has no closing ECO, no slew round, no final database and no sign-off run, and its
-port-register skew after routing was not measured. A clock report read with the routed SPEF was
+port-register skew after routing was not measured.
+
+A third attempt destroyed the wires of that register's nets as well, clock apart, with the wider
+neighbour rule kept. Its route passed the point where the first two had stopped: the second
+optimization pass reached 90% with 1,253 violations and no DRT-1231. We stopped it there, after
+75 minutes, to land the records, so it also gives no database and no routed figure after the round. A clock report read with the routed SPEF was
 discarded, since the repair round renames nets before that SPEF is written and the report's
 database still had the old names.
 
 The trial points to the same conclusion as before: the delay cells and the early input root halve
 the hold cells and keep about 2,700 after repair, with the closing ECO's repair round needing a
-route that survives DRT-1231 on untouched pins. A0 stays as released.
+route that survives DRT-1231 on untouched pins, for which rerouting the named pin's nets is the
+likely fix. A0 stays as released.

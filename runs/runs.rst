@@ -365,8 +365,9 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - 532973c with the delay cells allowed, on hold-cells-trial-2's global route
      - detailed route clean (0 violations, 977,934 um, 78 min at 8 threads); the closing ECO's
        repair round (14 resizes, 51 hold buffers) stopped twice in its incremental route on
-       DRT-1231 at an untouched register pin, so no final database; 2,634 hold cells routed,
-       about 2,685 after the round
+       DRT-1231 at an untouched register pin; a third attempt with that pin's nets rerouted
+       passed the point and was stopped unfinished, so no final database; 2,634 hold cells
+       routed, about 2,685 after the round
      - -29.1 extracted, before the repair round
      - -47.8
      - -7.6 (7 endpoints)
