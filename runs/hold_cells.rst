@@ -236,19 +236,85 @@ rerouting widened to the rows above and below each rerouted cell (a change to th
 ``flow/eco2.tcl``, not committed), and it stopped at the same pin in the same pass after
 77 minutes. A replay of the round up to the route then showed that neither that register, its D
 net (``u_request.s2_wdata[225]``) nor any cell within 3 um of it in its own row or the rows beside
-it had changed or lost its wires. The router lost an access point on an untouched pin. The next
-step would be to destroy that pin's net as well and route again in a new session. We did not run
-it, so the trial has no closing ECO, no slew round, no final database and no sign-off run, and its
-port-register skew after routing was not measured.
+it had changed or lost its wires. The router lost an access point on an untouched pin. The third
+attempt below therefore destroyed that pin's nets as well.
+
+Third attempt, to the final database
+------------------------------------
 
 A third attempt destroyed the wires of that register's nets as well, clock apart, with the wider
-neighbour rule kept. Its route passed the point where the first two had stopped: the second
-optimization pass reached 90% with 1,253 violations and no DRT-1231. We stopped it there, after
-75 minutes, to land the records, so it also gives no database and no routed figure after the round. A clock report read with the routed SPEF was
-discarded, since the repair round renames nets before that SPEF is written and the report's
-database still had the old names.
+neighbour rule kept (both changes in the copy of ``flow/eco2.tcl`` only). Its first run passed the
+point where the first two had stopped, and was stopped at 90% of the second pass to land the
+records. A rerun stopped at once, since a Tcl list had stripped the backslashes from the
+register's name (``trial: u_request.s3_wdata[225]$_DFF_P_ not found``). The next run, with the
+name quoted, ran the round, then the swap round, the slew round and the finish stage of the
+committed flow, and then ``signoff run`` on the trial's final database. The incremental route ended clean this time, after seven iterations and
+94 minutes for the stage::
 
-The trial points to the same conclusion as before: the delay cells and the early input root halve
-the hold cells and keep about 2,700 after repair, with the closing ECO's repair round needing a
-route that survives DRT-1231 on untouched pins, for which rerouting the named pin's nets is the
-likely fix. A0 stays as released.
+    repair round: 118 cells added, 14 resized or moved, 67 slew repeaters
+    nets rerouted: 288 (0 of them from the route's violations), and those of 7419 cells beside them
+    detailed route: 0 violations after the last iteration
+
+The swap round made no swap, and the slew round added 6 buffers, resized 3 cells and rerouted
+clean. Final database, against the released A0 (signoff-a0-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 as released
+     - Third attempt
+   * - hold cells
+     - 5,324
+     - 2,685 (2,603 HB4xp67, 82 BUFx4)
+   * - cells (taps and fill apart), utilization
+     - 42,353, 52.8%
+     - 39,708, 52.6%
+   * - setup at SS, 925.9 ps
+     - +9.1 ps
+     - +16.0 ps
+   * - hold at FF and SS
+     - +9.4 and +18.3 ps
+     - +7.1 and +18.8 ps
+   * - setup at SS, 888.8 ps
+     - -28.0 ps, TNS -186.5 ps, 15 endpoints
+     - -21.1 ps, TNS -155.6 ps, 24 endpoints
+   * - SLVT share
+     - 9.9%
+     - 10.7%
+   * - port-register skew at SS (sign-off, core_clk)
+     - 18.4 ps
+     - 55.0 ps, over the 46.3 ps limit
+   * - clock slew at TT (sign-off)
+     - 59.3 ps
+     - 68.2 ps, over the 60 ps limit, at 4 of 7,703 clock pins
+   * - skew within the west region, SS and FF (own check)
+     - 33.0 and 30.9 ps
+     - 57.7 and 45.3 ps
+   * - SRAM lead (own check)
+     - 30.9 ps at FF on u_group_mem1, under 32 ps
+     - 32 ps or more on all 16
+   * - power at TT, IR drop on VSS
+     - 142.2 mW, 1.25%
+     - 142.1 mW, 1.25%
+
+Sign-off does not pass the trial. Every other group passes, DRC and LVS included::
+
+    fail port_skew/func/SS/core_clk: 0.05505 ns (at most 0.046295), u_request.s1_flow[210]$_DFF_P_/CLK at 0.4352, mean 0.4902; 370 of 666 port registers over
+    fail slew/func/TT: 68.157 ps (at most 60), u_group.u_repair.g_sweep[2].u_sweep.clear_q[3]$_DFF_P_/CLK; 4 of 7703 pins over
+    SIGNOFF FAIL cordoba_fdb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The input branch was aimed 35 ps ahead of the latest branch. The builder made it 39 ps, repair
+43.0 ps, and the extracted route 55.0 ps at SS for the furthest input register (41.9 ps at TT,
+35.4 ps at FF). The lead grew by about 12 ps from global route to the extracted route, and with
+376 of the 666 port registers on that branch they also pull the mean, so 370 of them end over the
+limit. The clock slew miss sits on four registers of one repair sweep in the group region, on a
+leaf that the trial's tree built differently from A0's. We did not look into it further.
+
+The trial shows that the hold cells can be brought to about 2,700 through the whole flow, with
+better setup at both clocks. It cannot become A0 as built, because of the port-register skew. A
+next revision would keep the delay cells, aim the input branch at about 20 ps, so that the
+routed lead stays inside 46.3 ps with the measured 12 ps move, and settle the input branch's
+place in the clock plan and in the own clock check. It would also take the reroute of a named
+register's nets into ``flow/eco2.tcl``. A0 stays as released, and the trial's changes are not
+committed.

@@ -107,8 +107,13 @@ Not covered
   signoff/cordoba_fdb.toml --only drc --seed N`` for N = 2 to 7, each with its own --out, about
   15 minutes each at 7 cores) passed too, with nothing judged and 93,465 to 101,174 markers in the
   rules that stock blocks break. Each draw is 168 windows, and the overlap between draws was not
-  computed, so the number of distinct windows checked is not known and the die has not been
-  checked whole. B0's GDS had only the release run's draw.
+  computed for them, and the die has not been checked whole. Seven more draws on B0's GDS from
+  the release rebuild (run ``drc-draws-b0``, ``--seed`` 2 to 8 of B0's configuration, 13 to
+  16 minutes each at 6 cores) passed too, with 93,465 to 101,174 markers in those rules. We placed
+  each window of B0's eight draws on a grid of 56 by 15 windows from the extent of the shapes in
+  its clipped GDS (a short KLayout script, not committed). Together they cover 428 of the 840
+  windows. The draws after the first added 69, 53, 39, 27, 25, 22 and 25 windows, so the sample
+  favours some windows and further draws would not soon cover the die.
 * The databases were not rebuilt from an empty build folder at the release commit, as described
   above. Run ``release-1.0-rebuild`` did that for A0 afterwards, and run ``release-1.0-rebuild-2``
   for both revisions at the release commit itself (below).
@@ -190,6 +195,7 @@ above and of runs/signoff.csv came out the same. Sign-off's own lines::
     PASS  frozen       10 of 10 items passed, 197 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS cordoba_fdb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The clock check's figures are those of signoff/pending (470.7 to 509.3 ps mean insertion at SS,
 group region skew 46.6 ps at SS and 53.9 ps at FF, u_group_mem1 lead 30.9 ps at FF). The commits
 after 4ab5bd6 change no stage of A0's database except by comments and, in B0's rounds, the place

@@ -314,6 +314,17 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - nothing judged in any draw
      -
      - release.rst
+   * - drc-draws-b0
+     - 4ab5bd6
+     - sign-off's DRC deck alone on B0's release GDS, seven further draws of 168 windows
+       (``--seed`` 2 to 8): all passed; 428 distinct windows of 840 over B0's eight draws
+     -
+     -
+     -
+     -
+     - nothing judged in any draw
+     -
+     - release.rst
    * - release-1.0-rebuild
      - 5b8e480 (flow of 4ab5bd6)
      - clean clone, empty build folder: ``make signoff SIGNOFF_FLAGS="--release -j 8"`` for A0,
@@ -366,12 +377,25 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - detailed route clean (0 violations, 977,934 um, 78 min at 8 threads); the closing ECO's
        repair round (14 resizes, 51 hold buffers) stopped twice in its incremental route on
        DRT-1231 at an untouched register pin; a third attempt with that pin's nets rerouted
-       passed the point and was stopped unfinished, so no final database; 2,634 hold cells
-       routed, about 2,685 after the round
+       passed the point and was stopped unfinished; 2,634 hold cells routed, before the round
      - -29.1 extracted, before the repair round
      - -47.8
      - -7.6 (7 endpoints)
      - 0
      - router 0 before the round
      -
+     - hold_cells.rst
+   * - hold-cells-trial-2-final
+     - 5759f86 with the delay cells allowed and the third attempt's reroute, on
+       hold-cells-trial-2-route's detailed route
+     - repair round rerouted clean (118 cells added, 14 resized), swap round 0 swaps, slew round
+       clean, GDS; 2,685 hold cells, 39,708 cells; ``signoff run``: SIGNOFF FAIL on clocks
+       alone, port-register skew 55.0 ps of 46.3 at SS and clock slew 68.2 ps of 60 at TT;
+       -21.1 ps, TNS -155.6 ps, 24 endpoints at 888.8 ps
+     - +16.0
+     - 0
+     - +7.1
+     - 0
+     - router 0, deck nothing judged in 168 of 840 windows
+     - 77,638 die, 52.6%
      - hold_cells.rst

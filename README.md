@@ -49,11 +49,11 @@ release-1.0-rebuild-2 (commit 4ab5bd6, the latter from an empty build folder) ga
 | Clock slew | 60 ps at TT | 59.3 ps | signoff-a0-3 |
 | Port-register skew | 5% of the period | 18.4 ps of 46.3 at SS (core_clk) | signoff-a0-3 |
 | Clock insertion and skew within a cluster | 300 ps and 30 ps planned | mean 470.7 to 509.3 ps at SS, missed; skew 17.5 to 46.6 ps at SS, over 30 ps in 2 of 8 clusters | signoff-a0-3 |
-| Hold-repair cells | well under 3,000 asked | 5,324, missed; 2,367 of them on the request and scan inputs at global route. Trials, not in A0: 2,986 at global route with the kit's delay cells, 2,634 with an early clock branch for the input registers as well, the same routed and about 2,685 after the closing ECO's repair round, whose incremental route then stopped on DRT-1231 (runs/hold_cells.rst) | signoff-a0-3, release-1.0-rebuild, hold-cells-trial, hold-cells-trial-2, hold-cells-trial-2-route |
+| Hold-repair cells | well under 3,000 asked | 5,324, missed; 2,367 of them on the request and scan inputs at global route. Trials, not in A0: 2,986 at global route with the kit's delay cells, 2,634 with an early clock branch for the input registers as well, and 2,685 on that trial's final database, which fails sign-off on port-register skew (55.0 of 46.3 ps) and clock slew (68.2 of 60 ps) (runs/hold_cells.rst) | signoff-a0-3, release-1.0-rebuild, hold-cells-trial, hold-cells-trial-2, hold-cells-trial-2-final |
 | SLVT share | at most 35% (25% planned on A0) | A0 9.9% (4,208 of 42,353 cells), B0 10.2% (4,333) | signoff-a0-3, eco-b0-3 |
 | Outline and utilization | die at most 77,700 um2, 50%, 4:1 | die 554.040 x 140.130 um (77,638 um2), core 551.880 x 137.970 um (4.0:1), 52.8% routed | signoff-a0-3 |
 | Static IR drop | at most 3% per rail | A0 1.01% on VDD, 1.25% on VSS; B0 1.03% and 1.27% | signoff-a0-3, signoff-b0-4 |
-| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran, nor in six more draws of 168 on A0 (overlap not computed); no open or short in 45,352 nets | signoff-a0-3, signoff-b0-4, drc-draws-a0 |
+| DRC and LVS | clean | router 0; deck nothing judged in the 168 of 840 windows that sign-off ran, nor in six more draws of 168 on A0 and seven on B0 (B0's eight draws cover 428 of the 840 windows); no open or short in 45,352 nets | signoff-a0-3, signoff-b0-4, drc-draws-a0, drc-draws-b0 |
 | Power | none given | A0 142.2 mW at TT on the workload, B0 144.9 mW | signoff-a0-3, signoff-b0-4 |
 | Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | signoff-a0-3 |
 | Latency | at most 12 cycles | 11 cycles on every result | signoff-a0-3 |
