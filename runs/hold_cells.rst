@@ -308,8 +308,10 @@ The input branch was aimed 35 ps ahead of the latest branch. The builder made it
 43.0 ps, and the extracted route 55.0 ps at SS for the furthest input register (41.9 ps at TT,
 35.4 ps at FF). The lead grew by about 12 ps from global route to the extracted route, and with
 376 of the 666 port registers on that branch they also pull the mean, so 370 of them end over the
-limit. The clock slew miss sits on four registers of one repair sweep in the group region, on a
-leaf that the trial's tree built differently from A0's. We did not look into it further.
+limit. The clock slew miss sits on four registers of one repair sweep in the group region. They hang on
+one leaf net of the builder's tree (``clknet_leaf_6_clock_local_u_group``), where a BUFx16f drives
+20 registers spread over 31 by 32 um. The slew round did not resize that leaf's buffer, and we did
+not look further into why.
 
 The trial shows that the hold cells can be brought to about 2,700 through the whole flow, with
 better setup at both clocks. It cannot become A0 as built, because of the port-register skew. A
