@@ -139,3 +139,7 @@ failed``) in 10 min 50 s of wall time; the four-slot part took 17 s.
 Run ``ci-430ec05``: the same on a fresh clone of commit 430ec05 (the routed hold-cell trial's
 record), with an empty HOME, on 23 December. All five parts passed (``ci: 5 passed, 0 failed``) in
 9 min 51 s of wall time.
+
+Run ``ci-1a270c8``: the same on a fresh clone of commit 1a270c8 (the hold-cell trial's final
+record and B0's DRC draws), with an empty HOME, on 23 December. All five parts passed (``ci: 5
+passed, 0 failed``) in 11 min 22 s of wall time.
