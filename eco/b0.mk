@@ -36,14 +36,27 @@ b0-rounds:
 	@grep -h "" $(B0_BUILD)/reports/round1_before.txt $(foreach round,$(B0_ROUNDS),$(B0_BUILD)/reports/$(round).txt) \
 		$(B0_BUILD)/reports/b0_final.txt
 
-# Sign-off's equivalence, freeze, placement and slack checks on each round's own database
+# Sign-off's equivalence, freeze, placement and slack checks and touched share on each round's own database
+# --only picks no single goal, so report.json is read and only the bench's three goals may go unmeasured
+B0_EQUIV_ROUNDS ?= $(B0_ROUNDS)
+B0_BENCH_GOALS  := bench_lookups_per_kcycle bench_max_latency_cycles bench_max_repair_cycles
+B0_EQUIV_PASSED := ([.checks.equiv, .checks.frozen, .checks.placement, .checks.slack] | all(.status == "pass"))
+B0_EQUIV_PASSED += and (.checks.goals.items | any(.name == "eco_touched_pct" and .status == "pass"))
+B0_EQUIV_PASSED += and (.checks.goals.items | all(.status == "pass" or (.name as $$goal | .status == "error"
+B0_EQUIV_PASSED += and ($$bench | split(" ") | index($$goal)) and (.text | startswith("this run measured no figure " + $$goal)))))
+
 b0-equiv:
 	@mkdir -p build/signoff
-	@status=0; for round in $(B0_ROUNDS); do \
+	@status=0; for round in $(B0_EQUIV_ROUNDS); do \
+		out=build/signoff/cordoba_fdb_b0_$$(echo $$round | tr / _); \
 		signoff run signoff/cordoba_fdb_b0.toml -j 4 --only equiv,frozen,placement,slack,goals \
-			-D database=$$round --out build/signoff/cordoba_fdb_b0_$$round \
-			> build/signoff/cordoba_fdb_b0_$$round.log 2>&1 || status=1; \
-		echo "$$round:"; grep "^PASS\|^FAIL\|^N/A\|^ *fail\|^figures\|^SIGNOFF" build/signoff/cordoba_fdb_b0_$$round.log; \
+			-D database=$$round --out $$out > $$out.log 2>&1; code=$$?; \
+		echo "$$round:"; grep "^PASS\|^FAIL\|^ERROR\|^N/A\|^ *fail\|^ *error\|^figures\|^SIGNOFF" $$out.log | cut -c1-200; \
+		if [ $$code -le 1 ] && jq -e --arg bench "$(B0_BENCH_GOALS)" '$(B0_EQUIV_PASSED)' $$out/report.json > /dev/null; then \
+			echo "$$round: equiv, frozen, placement, slack and eco_touched_pct passed"; \
+		else \
+			echo "$$round: failed (signoff exit $$code), see $$out/report.json"; status=1; \
+		fi; \
 	done; exit $$status
 
 # The whole sign-off of B0, and the own SLVT check of its final database. SIGNOFF_FLAGS=--record
