@@ -6,7 +6,7 @@ B0_LOGS   := $(B0_BUILD)/logs
 B0_ROUNDS := round1 round2
 B0_PERIOD := 888.8
 
-.PHONY: b0 b0-rounds b0-equiv b0-signoff b0-cases
+.PHONY: b0 b0-rounds b0-equiv b0-equiv-case b0-signoff b0-cases
 
 b0: finish
 	@$(MAKE) --no-print-directory b0-rounds
@@ -56,6 +56,24 @@ b0-equiv:
 			echo "$$round: equiv, frozen, placement, slack and eco_touched_pct passed"; \
 		else \
 			echo "$$round: failed (signoff exit $$code), see $$out/report.json"; status=1; \
+		fi; \
+	done; exit $$status
+
+# Bad-input cases for b0-equiv: each script under tests/cases/b0_equiv damages a copy of round one's
+# database, and b0-equiv must fail on it with the line that the script's first line expects.
+B0_EQUIV_CASES := $(wildcard tests/cases/b0_equiv/*.tcl)
+b0-equiv-case:
+	@status=0; for case in $(B0_EQUIV_CASES); do \
+		name=$$(basename $$case .tcl); mkdir -p $(B0_BUILD)/equiv_cases; \
+		CASE_INPUT=$(B0_BUILD)/round1.odb CASE_OUTPUT=$(B0_BUILD)/equiv_cases/$$name.odb \
+			$(OPENROAD) $$case > $(B0_BUILD)/equiv_cases/$$name.log 2>&1 \
+			|| { tail -20 $(B0_BUILD)/equiv_cases/$$name.log; status=1; continue; }; \
+		grep "^case:" $(B0_BUILD)/equiv_cases/$$name.log; \
+		$(MAKE) --no-print-directory b0-equiv B0_EQUIV_ROUNDS=equiv_cases/$$name; code=$$?; \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		echo "== $$case, b0-equiv exit $$code"; \
+		if [ $$code -eq 0 ] || ! grep -q "$$expect" build/signoff/cordoba_fdb_b0_equiv_cases_$$name.log; then \
+			echo "   expected b0-equiv to fail with '$$expect'"; status=1; \
 		fi; \
 	done; exit $$status
 
