@@ -90,8 +90,32 @@ sign-off's own figures, and ``eco_touched_pct=0.29514``::
 
 The goals check of those partial runs passed the die area and the touched share and could not
 judge the three bench goals, since the bench does not run there (``this run measured no figure
-bench_lookups_per_kcycle``), so ``make b0-equiv`` ends with an error. The bench goals are judged
-by B0's whole sign-off below.
+bench_lookups_per_kcycle``). For that reason ``make b0-equiv`` used to end with an error on every
+run. It now reads each round's report.json and judges only equivalence, the freeze, placement,
+slack and the goals other than the bench's, ``eco_touched_pct`` among them. A round passes when
+those four checks and those goals passed, and the three bench goals may only report that the run
+measured no figure. Sign-off's own verdict for each round is still ``SIGNOFF FAIL``, on the goals
+check alone. Run ``b0-equiv-2`` (``make b0-equiv``, commit e730699) exited 0 after 5 min 23 s,
+with the same figures on both rounds as above (``eco_touched_pct=0.29514``)::
+
+    round1:
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  frozen       10 of 10 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 99 s
+    PASS  slack        39 of 39 items passed, 157 s
+    ERROR goals        2 of 5 items passed, 0 s
+    SIGNOFF FAIL cordoba_fdb_b0 (not signed off): 4 passed; failed: goals; not run: lock, design, ...
+    round1: equiv, frozen, placement, slack and eco_touched_pct passed
+    round2:
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  frozen       10 of 10 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  slack        39 of 39 items passed, 157 s
+    ERROR goals        2 of 5 items passed, 0 s
+    SIGNOFF FAIL cordoba_fdb_b0 (not signed off): 4 passed; failed: goals; not run: lock, design, ...
+    round2: equiv, frozen, placement, slack and eco_touched_pct passed
+
+The bench goals are judged by B0's whole sign-off below.
 
 Sign-off
 --------

@@ -101,7 +101,7 @@ and the project's own floorplan, scan and constraint checks.
 | `make droute` | clock tree, repair, global and detailed routing (8 threads, about an hour to two and 30 GB) |
 | `make eco2`, `make eco3`, `make eco4` | the closing ECO on the extracted routed database: a repair round with an incremental reroute, threshold-voltage swaps with no reroute, then a slew round with an incremental reroute |
 | `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about five hours from an empty build folder, most of it in detailed routing and the two rerouting ECO rounds) |
-| `make b0`, `make b0-equiv`, `make b0-signoff` | B0's ECO rounds on a copy of A0's final database, sign-off's equivalence and freeze checks on each round, and B0's whole sign-off |
+| `make b0`, `make b0-equiv`, `make b0-signoff` | B0's ECO rounds on a copy of A0's final database, sign-off's equivalence, freeze, placement, slack and touched share on each round (`make b0-equiv-case` runs it on a damaged round), and B0's whole sign-off |
 | `make views`, `make views-b0` | each revision's GDS, routed database, abstract LEF, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode |
 | `make integration-load`, `make integration-load-b0` | each revision's LEF and Liberty loaded as a macro in an empty top, its ports timed against their budgets |
 | `make channel-usage` | the routed wires across each channel's mouth, from which the channel widths are set |
