@@ -233,3 +233,25 @@ and each stopped round one with exit 1 and the expected message::
 
 Moving the case ahead of the floor changes nothing in a round run without a case, but B0 of the
 release was made by the rounds of commit 4ab5bd6, which apply the case inside the guard.
+
+B0 equivalence runs
+-------------------
+
+``make b0-equiv`` passes a round only when sign-off's report gives equivalence, the freeze,
+placement, slack and every goal but the three bench goals as passed. ``make b0-equiv-case`` runs it
+on a copy of round one's database that each script under tests/cases/b0_equiv has damaged, and
+fails unless ``make b0-equiv`` exits non-zero with the line that the script expects. The one case,
+and_to_or.tcl, swaps the first AND2x2 gate by name (``_26074_``) for the OR2x2 of its flavour,
+which has the same footprint and pins. At commit e730699 it took 2 min 30 s, and ``make b0-equiv``
+exited 2 on the damaged round with both logic checks failing::
+
+    FAIL  frozen       9 of 10 items passed, 88 s
+            fail logic: 54 changes: u_group.u_repair.batch_leafs[0] (its logic differs from _26074_.Y, ...
+    FAIL  equiv        5 of 6 items passed, 100 s
+            fail registers: 53 of 7703 registers' next states differ from the synthesised netlist: ...
+    SIGNOFF FAIL cordoba_fdb_b0 (not signed off): 2 passed; failed: equiv, frozen, goals; not run: ...
+    equiv_cases/and_to_or: failed (signoff exit 1), see build/signoff/cordoba_fdb_b0_equiv_cases_and_to_or/report.json
+
+Placement and slack passed on it, and ``eco_touched_pct`` rose from 0.29514 to 0.2975, since the
+swap counts as one more resized cell. Not covered by a case: a round that breaks only placement,
+slack or the touched share.
