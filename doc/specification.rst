@@ -273,6 +273,13 @@ region. The tree has three parts:
   branch root and leaves the trunk alone.
 * Balancing at the branch roots. A branch whose registers are clocked early gets delay buffers in
   front of its root, towards the latest branch's mean at SS. Nothing is added at the leaves.
+  The input registers are the one branch set early on purpose (see below).
+* Leaf split. The builder keeps its clusters to 24 sinks but not always to its diameter, and
+  leaves up to 20 by 72 um came out. A leaf whose sinks span more than 48 um (width plus height)
+  is split at its median along the longer side, and the far half gets a copy of the leaf buffer.
+  Both halves are looked at again, until every leaf is within 48 um or has fewer than four
+  sinks. Without the split, one such leaf with a BUFx16f, the largest clock buffer, missed the
+  60 ps clock slew at TT once routed.
 
 Skew within a cluster is planned at 30 ps or less and insertion delay at 300 ps or less. At SS,
 0.63 V, each 120 um trunk stage costs about 40 ps, and the nodes that drive two branches and the
@@ -296,6 +303,37 @@ spacing. The lead costs stage 4 (pin register to SRAM input) the same time, and 
 that stage limits B0. The lead must stay under the SRAM's shortest clock-to-output (196 ps with
 the derate) less the read register's hold and the hold uncertainty, or the read stage would fail
 hold.
+
+Input register lead. The request ports' budget lets the data change at the mean clock
+arrival (a minimum input delay of 0 ps). At FF the hold check of an input register therefore
+compares the data, launched at the mean arrival less the 5% early derate, with the register's
+clock plus the 5% late derate, and no common path is removed between them. With a mean arrival of
+about 355 ps at FF the derates take 35.5 ps, the library hold and the hold uncertainty add
+15.5 ps, and the path from the port through its buffer to the D pin gives about 24 ps. An input
+register clocked L ps ahead of the mean therefore misses hold by about 27 - 1.05 L ps before
+repair, and the repair stage adds a 15 ps margin. At L = 0 each input needs 42 ps of delay, two
+HB4xp67 (about 34 ps each at FF). From L = 8 ps at FF one HB4xp67 is enough.
+
+So the registers that take a request port through buffers alone hang below a root of their own in
+the west region (``clock_local_inputs``), and their branch is balanced last, towards the mean
+arrival of all other registers less 22 ps at SS on the flow's wire estimate. Delay buffers go in
+front of that root one at a time and the branch is timed after each, so the lead lands within
+about 3 ps of 22 ps (BUFx4, BUFx2 and BUFx12f add about 21, 18 and 14 ps there). The lead at FF is
+about half the lead at SS, because the delay buffers that set it are cells and the tree's wires
+are the same at both corners. One request register that placement puts in the first key
+channel's band (``u_request.s1_op[1]``) stays on that cluster's root.
+
+The lead is bounded by sign-off's port-register skew, which holds every register on a port path
+within 5% of the period of the mean arrival at every corner: 46.3 ps on A0 and 44.4 ps on B0.
+B0 keeps A0's tree, so A0's final database must already meet 44.4 ps. In the routed trial of an
+input branch (run ``hold-cells-trial-2-final``) the furthest input register was 3 ps ahead of its
+branch's mean after the tree and moved 12 ps further ahead from global route to the extracted
+route at SS (43.0 to 55.0 ps). With a lead of 22 ps the furthest register then lands near 37 ps,
+7 ps inside B0's limit. The routed lead at SS is planned at 32 ps within 10 ps. The clock check
+(scripts/check_clock.tcl) holds the input branch's mean lead to that window at SS on the final
+database, holds the furthest port register to 44.4 ps at SS and FF, judges the input registers'
+skew with the other clusters, and leaves them out of the west region. At FF the lead is printed
+and not judged.
 
 evt_clk enters on the east edge and clocks only the FIFO's write side and the synchronizers into
 the event domain. The two clocks are asynchronous. Every path between them goes through a
@@ -383,6 +421,13 @@ Budgets
      - planned about 46,000; the first synthesis gave 27,712 logic cells (30,257 in all), and the
        specification's ceiling is 92,000
      - sign-off size
+   * - port-register skew
+     - every register on a port path within 5% of the period of the mean arrival: 46.3 ps on A0,
+       44.4 ps on B0, and 44.4 ps already on A0's final database, since B0 keeps its tree
+     - sign-off on each revision, own clock check on A0
+   * - input register lead
+     - 22 ps at SS after the tree, 32 ps within 10 ps at SS routed
+     - own clock check
    * - SLVT share
      - at most 35% of cells, planned at most 25% on A0
      - own script

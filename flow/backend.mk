@@ -98,9 +98,24 @@ run-droute:
 # of threshold-voltage swaps without routing
 run-eco2: export EXTRACT_DB = droute
 run-eco2: export ECO_SOURCE = droute
+# A route that stops on DRT-1231 stops the session, so the round runs once more in a new one, with
+# the pins from the router's messages rerouted (flow/eco2.tcl).
 run-eco2:
 	$(call openroad_stage,extract_droute,extract.tcl)
-	$(call openroad_stage,eco2,eco2.tcl)
+	@rm -f $(BUILD)/reports/eco2_access.txt
+	@for attempt in 1 2; do \
+		echo "eco2: running flow/eco2.tcl, attempt $$attempt"; start=$$SECONDS; \
+		if BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco2.tcl > $(LOGS)/eco2.log 2>&1; then \
+			echo "eco2 $$((SECONDS - start)) s" | tee -a $(LOGS)/times.txt; break; \
+		fi; \
+		cp $(LOGS)/eco2.log $(LOGS)/eco2_attempt$$attempt.log; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco2.log \
+			>> $(BUILD)/reports/eco2_access.txt; \
+		if [ $$attempt -eq 2 ] || ! grep -q '^\[ERROR DRT-1231\]' $(LOGS)/eco2.log; then \
+			tail -30 $(LOGS)/eco2.log; echo "eco2: failed, see $(LOGS)/eco2.log"; exit 1; \
+		fi; \
+		echo "eco2: lost access points: $$(cat $(BUILD)/reports/eco2_access.txt)"; \
+	done
 	@cat $(BUILD)/reports/eco2_before.txt $(BUILD)/reports/eco2.txt
 
 run-eco3: export EXTRACT_DB = eco2

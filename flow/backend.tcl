@@ -15,6 +15,17 @@ proc set_stage_rules {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
+# Hold repair
+# The platform's pattern for weak gates (*xp*) also takes the kit's delay cells HB1xp67 to
+# HB4xp67, so they are let in for hold repair alone. One HB4xp67 gives about 34 ps at FF, where a
+# BUFx2 gives 13.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+}
+
 # The port budgets count from the mean clock arrival at the registers, so the constraints are read
 # with the tree marked as built and only once parasitics are there to time it.
 proc load_clocked_stage {odb} {

@@ -143,6 +143,51 @@ foreach iterm [$core_net getITerms] {
     }
 }
 
+# Input registers
+# The registers that take a request port through buffers alone get a root of their own in the west
+# region, which the balancing below sets ahead of the other registers (see the specification,
+# Clocking). Their hold then needs about one delay cell less.
+proc request_input {inst} {
+    set pin [$inst findITerm D]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match req_* [$bterm getName]]} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set input_registers {}
+set west_registers {}
+foreach iterm [members $registers west] {
+    if {[request_input [$iterm getInst]]} {
+        lappend input_registers $iterm
+    } else {
+        lappend west_registers $iterm
+    }
+}
+dict set registers west $west_registers
+if {![llength $input_registers]} {
+    error "clock tree: no register takes a request port"
+}
+puts "input registers: [llength $input_registers]"
+
 # Each cluster's root stands at the centre of its registers and clock gates.
 set clusters {}
 foreach band $bands {
@@ -301,6 +346,28 @@ foreach cluster $clusters tap $current {
         $iterm disconnect
         $iterm connect $tap
     }
+    if {$name eq "west"} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $input_registers {
+            lassign [center [$iterm getInst]] cx cy
+            set sum_x [expr {$sum_x + $cx}]
+            set sum_y [expr {$sum_y + $cy}]
+        }
+        set inputs [odb::dbInst_create $block $local_buffer clock_local_inputs]
+        set inputs_net [odb::dbNet_create $block clock_local_inputs]
+        $inputs_net setSigType CLOCK
+        [$inputs findITerm A] connect $tap
+        [$inputs findITerm Y] connect $inputs_net
+        $inputs setLocation [expr {round($sum_x / [llength $input_registers] * $dbu)}] \
+            [expr {round($sum_y / [llength $input_registers] * $dbu)}]
+        $inputs setPlacementStatus PLACED
+        lappend local_nets $inputs_net
+        foreach iterm $input_registers {
+            $iterm disconnect
+            $iterm connect $inputs_net
+        }
+    }
 
     # SRAM buffers at the channel mouth, since the channels hold no rows and the pin is at the
     # memory's north end. They hang two trunk levels up, ahead of the leaf buffer and its parent node,
@@ -353,6 +420,60 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -balance_levels
 
+# Wide leaves
+# The builder's clusters keep their sink count but not always their diameter, and leaves up to
+# 20 by 72 um came out. The widest missed the 60 ps clock slew at TT once routed, with a BUFx16f
+# driving them, which leaves the slew round no larger size. So a leaf whose sinks span more than
+# 48 um (width plus height) is split at its median along the longer side, and the far half gets a
+# copy of the leaf buffer at its centre. Both halves are looked at again.
+set leaf_span 48.0
+set split_index 0
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+        lappend leaf_nets $net
+    }
+}
+while {[llength $leaf_nets]} {
+    set net [lindex $leaf_nets 0]
+    set leaf_nets [lrange $leaf_nets 1 end]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks [concat [center [$iterm getInst]] [list $iterm]]
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} continue
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_$split_index]
+    set copy_net [odb::dbNet_create $block clock_leaf_split_$split_index]
+    incr split_index
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $copy_net
+    }
+    foreach {buffer group} [list $driver [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] $copy $far] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "wide leaf %s: %d sinks over %.1f by %.1f um, split" [$net getName] [llength $sinks] $width $height]
+    lappend leaf_nets $net $copy_net
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -381,7 +502,7 @@ proc branch_root {iterm} {
     return ""
 }
 
-proc branch_latencies {} {
+proc branch_latencies {{with_counts 0}} {
     set times {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -394,19 +515,23 @@ proc branch_latencies {} {
     }
     set means {}
     dict for {root list} $times {
-        dict set means $root [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        dict set means $root [expr {$with_counts ? [list $mean [llength $list]] : $mean}]
     }
     return $means
 }
 
 set delay_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
 set delay_index 0
-proc delay_branch {root count} {
+proc delay_branch {root count {master ""}} {
+    if {$master eq ""} {
+        set master $::delay_buffer
+    }
     set pin [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
     set upstream [$pin getNet]
     $pin disconnect
     for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $::block $::delay_buffer clock_delay_$::delay_index]
+        set buffer [odb::dbInst_create $::block $master clock_delay_$::delay_index]
         set net [odb::dbNet_create $::block clock_delay_$::delay_index]
         incr ::delay_index
         $net setSigType CLOCK
@@ -425,7 +550,7 @@ set tolerance 6.0
 set step 22.0
 set target ""
 for {set pass 0} {$pass < 3} {incr pass} {
-    set means [branch_latencies]
+    set means [dict remove [branch_latencies] clock_local_inputs]
     if {$target eq ""} {
         set target [tcl::mathfunc::max {*}[dict values $means]]
     }
@@ -440,6 +565,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
         $pass $delayed [dict size $means] $target]
     detailed_placement
     estimate_parasitics -placement
+}
+
+# The input registers' branch comes last, towards the mean arrival of all other registers less
+# its lead. Delay buffers go in one at a time and are timed after each, the largest whose usual
+# delay does not pass the lead by more than 3 ps first, since one BUFx4 alone is about 21 ps.
+set input_lead 22.0
+set input_steps {BUFx4_ASAP7_75t_SL 21.0 BUFx2_ASAP7_75t_SL 18.0 BUFx12f_ASAP7_75t_SL 12.0}
+proc input_branch {} {
+    set branches [branch_latencies 1]
+    set others [dict remove $branches clock_local_inputs]
+    set weighted [tcl::mathop::+ {*}[lmap {name entry} $others {expr {[lindex $entry 0] * [lindex $entry 1]}}]]
+    set registers_mean [expr {$weighted / [tcl::mathop::+ {*}[lmap {name entry} $others {lindex $entry 1}]]}]
+    return [list $registers_mean [lindex [dict get $branches clock_local_inputs] 0]]
+}
+for {set added 0} {$added < 8} {incr added} {
+    lassign [input_branch] registers_mean input_mean
+    set excess [expr {$registers_mean - $input_mean - $input_lead}]
+    puts [format "input branch: %.1f ps against the registers' mean of %.1f ps" $input_mean $registers_mean]
+    set pick ""
+    foreach {name step} $input_steps {
+        if {$step <= $excess + 3.0} {
+            set pick $name
+            break
+        }
+    }
+    if {$pick eq ""} break
+    delay_branch [$block findInst clock_local_inputs] 1 [$db findMaster $pick]
+    detailed_placement
+    estimate_parasitics -placement
+    puts "input branch: $pick added"
 }
 dict for {name mean} [branch_latencies] {
     puts [format "branch %-56s %6.1f ps" $name $mean]

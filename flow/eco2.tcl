@@ -75,7 +75,7 @@ dict for {name pins} $slow_loads {
 
 # Setup, then hold
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose
+repair_hold -hold_margin 10 -max_buffer_percent 1 -verbose
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move. Those keep one site free on
@@ -138,6 +138,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Pins that an earlier attempt of this round left without an access point (DRT-1231) lose the
+# wires of their cells' nets too, clock apart. In one build the router lost the access point of
+# an untouched register pin, and neither a wider neighbour rule nor a retry in the session helped.
+set access_file $build_dir/reports/eco2_access.txt
+set access_cells 0
+if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach name [split [read $file] \n] {
+        if {$name eq ""} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            error "$access_file: no pin $name"
+        }
+        foreach net [destroy_wires [$iterm getInst] 1] {
+            dict set rerouted [$net getName] $net
+        }
+        incr access_cells
+    }
+    close $file
+}
+
 set spans [dict create]
 dict for {name net} $rerouted {
     foreach iterm [$net getITerms] {
@@ -196,7 +217,7 @@ foreach line [split $route_log \n] {
 
 summary_open eco2
 summary_line "repair round: $added cells added, $changed resized or moved, $repeater_index slew repeaters"
-summary_line "nets rerouted: [dict size $rerouted] ($drc_nets of them from the route's violations), and those of $neighbours cells beside them"
+summary_line "nets rerouted: [dict size $rerouted] ($drc_nets of them from the route's violations, those of $access_cells cells for lost access points), and those of $neighbours cells beside them"
 summary_line "detailed route: $violations violations after the last iteration"
 summary_line "antenna nets: $antenna_nets"
 summary_line "routed: [expr {[design_is_routed] ? "yes" : "no"}]"

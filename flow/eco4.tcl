@@ -187,7 +187,7 @@ dict for {name inst} $slow_drivers {
 
 # Setup and hold, in case the new buffers moved a path under its margin
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+repair_hold -hold_margin 5 -max_buffer_percent 1 -verbose
 
 # Legalization
 # As in the repair round, unchanged cells are locked and new or resized cells keep a site free on

@@ -80,8 +80,9 @@ proc driving_register {pin} {
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set delay_cell BUFx4_ASAP7_75t_R
-set delay_step 12.0
+set delay_cell HB4xp67_ASAP7_75t_R
+set delay_step 34.0
+unset_dont_use [get_lib_cells */$delay_cell]
 set delay_index 0
 
 # Every slack is read on the routes before the first buffer goes in, and the buffers go in with
@@ -151,6 +152,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     puts "hold by hand, pass $pass: [llength $short] short endpoints, [llength $delays] delayed"
     if {![llength $delays]} break
 }
+set_dont_use [get_lib_cells */$delay_cell]
 
 # Antennas
 # The kit's LEF has no antenna rules, so the check normally finds nothing and no diode is placed.

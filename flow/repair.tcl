@@ -14,10 +14,10 @@ worst_path_reports $build_dir/reports/tree_paths.txt
 repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 
 # Hold
-# The SRAM clocks lead their pin registers, so no hold buffer goes on an SRAM input. Nearly half
-# of the buffers go on the request inputs, whose hold counts from the mean clock arrival. The
-# margin covers the step from estimated to extracted parasitics.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+# The SRAM clocks lead their pin registers, so no hold buffer goes on an SRAM input. The request
+# inputs' hold counts from the mean clock arrival, and their early branch leaves about one delay
+# cell for each. The margin covers the step from estimated to extracted parasitics.
+repair_hold -hold_margin 15 -max_buffer_percent 40 -verbose
 
 # Legalization
 detailed_placement

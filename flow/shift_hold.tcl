@@ -6,7 +6,7 @@ set ::env(FLOW_SDC) constraints/cordoba_fdb_shift.sdc
 source flow/backend.tcl
 load_clocked_stage repair.odb
 
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose
+repair_hold -hold_margin 15 -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

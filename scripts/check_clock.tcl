@@ -9,6 +9,11 @@ set max_skew 30.0
 # two clock paths below the trunk node that they share (about 130 ps together at FF).
 set min_sram_lead 32.0
 
+# The input registers lead the other registers at SS by 32 ps routed, within 10 ps either way (see
+# the specification, Clocking). At FF the lead is printed and not judged.
+set input_lead 32.0
+set input_lead_tolerance 10.0
+
 set report [open $report_file]
 set lines [split [read $report] \n]
 close $report
@@ -64,7 +69,44 @@ if {[llength $lead_misses]} {
     puts "check clock_sram_lead: ok, 16 SRAMs lead their pin registers by $min_sram_lead ps or more"
 }
 
-set failed [expr {[llength $lead_misses] > 0}]
+# The input branch table has one row, for core_clk.
+set title [lsearch -inline -regexp $lines {^clock insertion delay and skew at \S+,}]
+if {![regexp {^clock insertion delay and skew at (\S+),} $title -> corner]} {
+    error "$report_file: no title line with the corner"
+}
+set heading [lsearch -regexp $lines {^clock\s+others\s+inputs\s+lead\s+furthest\s+count$}]
+if {$heading < 0} {
+    error "$report_file: no input branch table"
+}
+set row [lindex $lines [expr {$heading + 1}]]
+if {![regexp {^core_clk\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+(\d+)$} $row -> others inputs lead furthest count]} {
+    error "$report_file: unparsed line '$row'"
+}
+set input_failed 0
+if {$corner ne "ss"} {
+    puts "check clock_input_lead: not judged at $corner, $count input registers lead by $lead ps (furthest $furthest ps)"
+} elseif {abs($lead - $input_lead) > $input_lead_tolerance} {
+    puts "check clock_input_lead: FAIL, $count input registers lead by $lead ps, planned $input_lead ps within $input_lead_tolerance ps"
+    set input_failed 1
+} else {
+    puts "check clock_input_lead: ok, $count input registers lead by $lead ps (furthest $furthest ps), planned $input_lead ps within $input_lead_tolerance ps"
+}
+
+# Port registers against B0's port-register limit, 5% of 888.8 ps, because B0 keeps A0's tree and
+# can no longer move a clock pin. A0's own limit (46.3 ps) is sign-off's.
+set max_port_skew 44.4
+set heading [lsearch -regexp $lines {^clock\s+mean\s+ports\s+earliest\s+latest\s+furthest port register$}]
+if {$heading < 0} {
+    error "$report_file: no port register table"
+}
+set row [lindex $lines [expr {$heading + 1}]]
+if {![regexp {^core_clk\s+([-\d.]+)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+(\S+)\s+([-+\d.]+)$} $row -> mean ports earliest latest pin distance]} {
+    error "$report_file: unparsed line '$row'"
+}
+set port_failed [expr {abs($distance) > $max_port_skew}]
+puts "check clock_port_skew: [expr {$port_failed ? "FAIL" : "ok"}], $ports port registers between $earliest and +$latest ps of the mean at $corner, limit $max_port_skew ps ($pin)"
+
+set failed [expr {[llength $lead_misses] > 0 || $input_failed || $port_failed}]
 foreach {name limit misses} [list clock_insertion $max_insertion $insertion_misses clock_skew $max_skew $skew_misses] {
     if {[llength $misses]} {
         puts "check $name: FAIL, [llength $misses] of $clusters clusters over $limit ps: [join $misses {, }]"

@@ -54,6 +54,34 @@ proc latency {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 
+# Input registers: those that take a request port through buffers and delay cells alone. Their
+# branch leads the other registers on purpose and is a cluster of its own.
+proc request_input {inst} {
+    set pin [$inst findITerm D]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match req_* [$bterm getName]]} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Sinks: register clock pins, clock gates and SRAMs apart. The SRAMs are clocked early on purpose
 # and are listed against their pin registers below.
 set sinks {}
@@ -61,9 +89,18 @@ foreach clock {core_clk evt_clk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
-        set cluster [expr {$clock eq "evt_clk" ? "evt_clk" : [cluster_of $inst]}]
+        if {$clock eq "evt_clk"} {
+            set cluster evt_clk
+        } elseif {[request_input $inst]} {
+            set cluster "input registers"
+        } else {
+            set cluster [cluster_of $inst]
+        }
         dict lappend sinks $cluster [list [latency $pin] [get_full_name $pin]]
     }
+}
+if {![dict exists $sinks "input registers"]} {
+    error "no register takes a request port"
 }
 # The register that drives a net through buffers and inverters
 proc driving_register {net} {
@@ -123,7 +160,7 @@ proc line {text} {
 line "clock insertion delay and skew at $corner, $odb (ps, midway between early and late arrival)"
 line [format "%-24s %6s %8s %8s %8s %8s" cluster sinks min mean max skew]
 set reported {}
-foreach cluster [concat [lmap band $bands {lindex $band 1}] evt_clk] {
+foreach cluster [concat [list "input registers"] [lmap band $bands {lindex $band 1}] evt_clk] {
     if {$cluster in $reported || ![dict exists $sinks $cluster]} continue
     lappend reported $cluster
     set times [lmap entry [dict get $sinks $cluster] {lindex $entry 0}]
@@ -175,6 +212,22 @@ foreach clock {core_clk evt_clk} {
         [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] \
         [lindex $furthest 1] [lindex $furthest 0]]
 }
+
+# Input branch against the mean arrival of every other register of core_clk
+set input_times [lmap entry [dict get $sinks "input registers"] {lindex $entry 0}]
+set other_times {}
+dict for {cluster entries} $sinks {
+    if {$cluster in {"input registers" evt_clk}} continue
+    lappend other_times {*}[lmap entry $entries {lindex $entry 0}]
+}
+set others_mean [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
+set inputs_mean [expr {[tcl::mathop::+ {*}$input_times] / [llength $input_times]}]
+line ""
+line "input branch against the other registers of core_clk"
+line [format "%-10s %8s %8s %8s %8s %6s" clock others inputs lead furthest count]
+line [format "%-10s %8.1f %8.1f %8.1f %8.1f %6d" core_clk $others_mean $inputs_mean \
+    [expr {$others_mean - $inputs_mean}] [expr {$others_mean - [tcl::mathfunc::min {*}$input_times]}] \
+    [llength $input_times]]
 
 line ""
 line "SRAM clock pins against their pin registers"

@@ -81,7 +81,7 @@ release-1.0-rebuild-2 (commit 4ab5bd6, the latter from an empty build folder) ga
 
 The project needs the installed `signoff` command (version 1.6d), which is its sign-off; only
 SIGNOFF PASS from it is signed off. It also uses OpenROAD-flow-scripts at `$FLOW_HOME` with the
-ASAP7 kit, OpenROAD, Yosys (with its built-in slang reader), Verilator, Icarus Verilog and KLayout.
+ASAP7 kit, OpenROAD, Yosys (with its built-in slang reader), Verilator, Icarus Verilog and KLayout, and `jq` for `make b0-equiv`.
 
 ## Test command
 
