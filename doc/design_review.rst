@@ -233,3 +233,64 @@ second.
      - None at the floorplan: global route had no overflow. The detailed route of the 12 um
        channels is the check.
      - router violations of the route runs (runs/closure_a0.rst)
+
+Review of the input register lead
+---------------------------------
+
+The clock plan's early branch for the request input registers and the leaf split were read by a
+reviewer with no part in them, given the requirements and the specification. The review came
+after the first global-route trial of the change and before the A0 build that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The clock check judged only the input branch's mean lead (32 ps within 10 ps). A routed
+       lead of 40 ps with 20 ps of skew in the branch puts the earliest input register about
+       48 ps ahead of the mean, which passes the check and fails sign-off.
+     - high
+     - The check also holds the furthest port register to 44.4 ps of the mean at SS and FF.
+     - clock_port_skew on the final database; tests/cases/clock_report_input_early.txt
+   * - R23
+     - Sign-off holds A0 to 46.3 ps of port-register skew, and B0 to 44.4 ps with A0's tree
+       frozen. A0 at 45.5 ps passes and B0 then fails with no way to move a clock pin.
+     - high
+     - The check's 44.4 ps applies to A0's final database. The Budgets table lists the
+       port-register skew and the input lead.
+     - clock_port_skew on A0; B0's sign-off
+   * - R24
+     - The routed window was derived from the move of the furthest register (+12 ps) added to the
+       branch mean, so the spread inside the branch was left out.
+     - medium
+     - The plan counts the furthest register at the tree stage (3 ps beyond the mean) and the
+       routed move, and the furthest register is judged directly (R22).
+     - clock reports of the tree, repair and final stages
+   * - R25
+     - The branch got a count of delay buffers from one timing, with a BUFx2 for any remainder
+       over a quarter step. A remainder of 6 ps gave a lead near 5 ps, under the 8 ps at FF that
+       one delay cell per input needs.
+     - medium
+     - Delay buffers go in one at a time, timed after each, the largest whose usual delay does not
+       pass the lead by more than 3 ps (BUFx4, BUFx2, BUFx12f).
+     - the tree stage's log (19.6 ps against 22 ps in the first build)
+   * - R26
+     - Each leaf was split once, so a 20 by 72 um leaf left two halves of 56 um, and a median
+       split of two far groups leaves a half as wide as the leaf.
+     - low
+     - Both halves are looked at again until every leaf is within 48 um or has fewer than four
+       sinks.
+     - the tree stage's log; sign-off's clock slew at TT
+   * - R27
+     - The hold saving rests on the branch's mean. A register 10 ps later than the mean at FF
+       still needs two delay cells, and the plan allows the branch 30 ps of skew.
+     - low
+     - None beyond the 30 ps of every cluster: the branch's skew was 13.3 ps at FF after repair,
+       and req_flow, req_mac, req_tag and req_bd took 434 delay cells at global route, against
+       2,336 hold buffers before the change.
+     - ``make hold-cells``; the input registers' row of the clock report

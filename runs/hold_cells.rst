@@ -320,3 +320,74 @@ routed lead stays inside 46.3 ps with the measured 12 ps move, and settle the in
 place in the clock plan and in the own clock check. It would also take the reroute of a named
 register's nets into ``flow/eco2.tcl``. A0 stays as released, and the trial's changes are not
 committed.
+
+Recovery flow at global route
+-----------------------------
+
+The trials' changes went into the flow at commit 3839ba2, with what they had taught. Hold repair
+may use the delay cells (``repair_hold`` in flow/backend.tcl lifts the don't-use for the repair
+call alone, and the global-route stage's own hold pass takes HB4xp67 as well). The request input
+registers hang below ``clock_local_inputs`` and lead the other registers by 22 ps at SS after the
+tree, about 20 ps less than in the trial. Clock leaves whose sinks span over 48 um are split. The
+repair round reruns once in a new session when the router stops on DRT-1231, with the pins that
+it names rerouted. Two builds from the stitched database of release-1.0-rebuild-2 were judged at
+global route, 4 threads.
+
+Run ``recovery-groute-1`` counted the delay buffers of the input branch from one timing, and the
+last one overshot: 2 BUFx4 and a BUFx2 gave a lead of 15.5 ps at SS and 7.7 ps at FF after repair,
+against the 8 ps at FF from which one delay cell per input is enough. The global-route stage's
+hold pass still used BUFx4. Run ``recovery-groute-2`` added the buffers one at a time, timed after
+each (BUFx4 21 ps, BUFx4 21 ps, BUFx12f 14 ps, lead 19.5 ps at SS and 9.2 ps at FF), and gave that
+pass HB4xp67. The tree stage split 21 leaves, the widest 19.7 by 72.4 um. The review of the
+change (doc/design_review.rst, R22 to R27) came after the first of these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - release-1.0-rebuild
+     - recovery-groute-1
+     - recovery-groute-2
+   * - hold cells
+     - 5,210
+     - 2,823 (2,769 HB4xp67, 54 BUFx4)
+     - 2,694 (all HB4xp67)
+   * - of them on req_flow, req_mac, req_tag and req_bd
+     - 2,336
+     - 548
+     - 434
+   * - cells (taps and fill apart)
+     - 42,159
+     - 39,840
+     - 39,706
+   * - setup at SS, 925.9 ps
+     - +6.1 ps
+     - +38.8 ps
+     - +40.5 ps
+   * - hold at FF
+     - -19.4 ps, 9 endpoints
+     - -21.2 ps, 13 endpoints
+     - -20.4 ps, TNS -317.4 ps, 31 endpoints
+   * - input lead after repair, SS and FF (own clock report)
+     - none (16.0 ps late)
+     - 15.5 and 7.7 ps
+     - 19.5 and 9.2 ps
+   * - furthest port register after repair, SS
+     - 16.0 ps
+     - 18.4 ps
+     - 22.2 ps
+   * - global-route overflow, SLVT share
+     - 0, 9.9%
+     - 0, 10.7%
+     - 0, 10.8%
+
+After repair every cluster of recovery-groute-2 is within 30 ps of skew on the flow's estimate,
+the input registers at 24.5 ps at SS and 13.3 ps at FF (the latest of them is
+``u_request.s1_op[1]``, which placement puts in the first key channel's band, on that cluster's
+root). The 31 hold endpoints left at global route are again a result channel's read registers into
+a group memory's address registers (``u_result_w0.s6_rdata[67]`` to
+``u_group.g_pins[3].u_pins.addr[3]``, -20.4 ps). The pass delays an endpoint only where its setup
+slack covers three times the cell's delay at FF, and with HB4xp67 that held back more of them than
+BUFx4 did, so the closing ECO repairs them. The worst setup path is a key channel's bank select
+into its compare (``u_key_w1_h1.s5_bank`` to ``u_key_w1_h1.s6_match[1]``, +40.5 ps). The
+recovery-groute-2 configuration went on to the A0 build below.

@@ -399,3 +399,26 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - router 0, deck nothing judged in 168 of 840 windows
      - 77,638 die, 52.6%
      - hold_cells.rst
+   * - recovery-groute-1
+     - 3839ba2's flow before the review (one-step input delay count, BUFx4 in the global-route
+       hold pass), from release-1.0-rebuild-2's stitched database
+     - global route; input lead 15.5 ps at SS and 7.7 ps at FF after repair; 2,823 hold cells,
+       39,840 cells
+     - +38.8
+     - 0
+     - -21.2 (13 endpoints)
+     - 0
+     -
+     - cells 6,408.5, 52.6%
+     - hold_cells.rst
+   * - recovery-groute-2
+     - 3839ba2, from release-1.0-rebuild-2's stitched database
+     - global route; input lead 19.5 ps at SS and 9.2 ps at FF after repair; 2,694 hold cells,
+       39,706 cells
+     - +40.5
+     - 0
+     - -20.4 (31 endpoints)
+     - 0
+     -
+     - cells 6,395.0, 52.6%
+     - hold_cells.rst
