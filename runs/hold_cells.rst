@@ -391,3 +391,37 @@ slack covers three times the cell's delay at FF, and with HB4xp67 that held back
 BUFx4 did, so the closing ECO repairs them. The worst setup path is a key channel's bank select
 into its compare (``u_key_w1_h1.s5_bank`` to ``u_key_w1_h1.s6_match[1]``, +40.5 ps). The
 recovery-groute-2 configuration went on to the A0 build below.
+
+Recovery A0 build, unfinished
+-----------------------------
+
+Run ``recovery-a0-1`` is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit 3839ba2 in the
+build folder of recovery-groute-2, so it took that run's stages up to global route as they were.
+Detailed routing at 8 threads ended clean in 67 minutes (4,019 s), from 17,544 violations in the first
+iteration. Extracted, before the repair round (``eco2_before.txt``)::
+
+    setup ss: worst slack -18.9 ps, wns -18.9 ps, tns -33.8 ps, 4 failing endpoints
+    hold ff: worst slack -8.0 ps, wns -8.0 ps, tns -39.6 ps, 12 failing endpoints
+    setup ff: worst slack 238.8 ps, wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
+    hold ss: worst slack 24.2 ps, wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
+
+Setup fell by 59 ps from global route (+40.5 ps), where release-1.0-rebuild fell by 9 and the
+second trial by 69. We have not yet read the paths to find why. The repair round gave 218 loads a
+slew repeater and repaired hold with 58 delay cells on 73 endpoints. Its incremental route then
+stopped after 51 minutes, again on an untouched register pin::
+
+    [ERROR DRT-1231] Pin u_result_w1.s6_rdata\[0\]$_DFF_P_/SI does not have access point
+    eco2: lost access points: u_result_w1.s6_rdata\[0\]$_DFF_P_/SI
+    eco2: running flow/eco2.tcl, attempt 2
+
+The stage took the pin from the router's message and started the round again in a new session,
+with that register's nets rerouted, as flow/backend.mk now does. That second attempt was in its
+incremental route (1,482 violations at 30% of the second iteration) when work stopped. The swap
+round, the slew round, the finish stage and sign-off have not run, so there is no final figure of
+the recovery flow yet.
+
+The own clock report on the detailed route with its extracted parasitics (``clock_droute_ss.txt``)
+gave a mean arrival of 300.7 ps at SS, against 506.6 ps after repair. The trial's report at the
+same point gave 288.1 ps against 490.2 ps on its final database, so this report does not time the
+routed clock as the final one does, and we have not used it. The routed input lead and port-register
+skew are therefore still unknown.

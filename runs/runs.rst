@@ -422,3 +422,15 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      - cells 6,395.0, 52.6%
      - hold_cells.rst
+   * - recovery-a0-1
+     - 3839ba2, on recovery-groute-2's global route
+     - detailed route clean (67 min at 8 threads); the repair round's first attempt stopped on
+       DRT-1231 at ``u_result_w1.s6_rdata[0]`` /SI after 51 min, and its automatic second attempt
+       with that pin's nets rerouted was unfinished when work stopped
+     - -18.9 extracted, before the repair round
+     - -33.8
+     - -8.0 (12 endpoints)
+     - 0
+     - router 0 before the round
+     -
+     - hold_cells.rst

@@ -28,6 +28,14 @@ A0 is nevertheless not signed off in full. The project's own clock check misses 
 These stand in `signoff/pending` with their figures and causes after six attempts at the tree.
 B0 freezes A0's clock tree, so they hold for B0 too.
 
+Main's flow has moved on from release 1.0 towards release 1.1, a layout-only release that cuts
+A0's 5,324 hold-repair cells. Hold repair may use the kit's delay cells, the request input
+registers get an early clock branch, and wide clock leaves are split. Its global route has
+2,694 hold cells and +40.5 ps setup at SS (run recovery-groute-2). Its first A0 build (run
+recovery-a0-1) routed clean and had not finished the closing ECO when work stopped, so nothing of
+it is signed off yet (runs/hold_cells.rst). The figures below are release 1.0's, and a build of
+commit 4ab5bd6 still gives them.
+
 The RTL is frozen at commit 0b34845 (see the specification, Revisions and RTL freeze). Any later
 RTL change needs a reason from a report, a review or a failing test.
 
