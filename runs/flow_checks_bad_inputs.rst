@@ -118,6 +118,20 @@ set to 12.0 ps, it printed ``check clock_sram_lead: FAIL, 7 of 16 SRAMs lead the
 by under 32.0 ps: u_key_w0_h0.u_bank0.u_ram/clk 12.0 ps, ...`` and exit 1. The unparsed case
 still stops on the cluster table, as before.
 
+The check now also holds the input registers' mean lead to 32 ps within 10 ps at SS and the
+furthest port register to 44.4 ps at each corner, and needs both tables. On
+tests/cases/clock_report_input_early.txt, an SS report whose input registers lead by 55.0 ps, it
+printed ``check clock_input_lead: FAIL, 376 input registers lead by 55.0 ps, planned 32.0 ps
+within 10.0 ps`` and ``check clock_port_skew: FAIL, 666 port registers between -57.5 and +11.3 ps
+of the mean at ss, limit 44.4 ps`` and exit 1 (commit 3839ba2). The SRAM case, given both new
+tables, still fails on its seven leads alone, and the unparsed case still stops on its cluster table.
+
+The repair round's list of pins that lost their access point was tried by itself on the trial's
+repair-round database: the name that the router had printed (with its backslashes) found
+``u_request.s3_wdata\[225\]$_DFF_P_/D``, and a made-up name found no pin, on which the round
+stops with ``no pin``. That lookup ran in a script of its own, not inside flow/eco2.tcl. The
+round's own use of the list is recovery-a0-1's second attempt (runs/hold_cells.rst).
+
 On the new floorplan (stitched database of run route-a0-3), tests/cases/memory_narrow_channel.tcl
 failed the memory row check with ``channel of 13.015 um, under 15.0``, the key channels' width;
 every other case under tests/cases failed its own check as before (``scripts/test_checks.sh``).
