@@ -99,10 +99,14 @@ run-droute:
 run-eco2: export EXTRACT_DB = droute
 run-eco2: export ECO_SOURCE = droute
 # A route that stops on DRT-1231 stops the session, so the round runs once more in a new one, with
-# the pins from the router's messages rerouted (flow/eco2.tcl).
+# the pins from the router's messages rerouted (flow/eco2.tcl). The list is kept while the detailed
+# route it was found on stays, so that a later run of the round starts with those pins.
 run-eco2:
 	$(call openroad_stage,extract_droute,extract.tcl)
-	@rm -f $(BUILD)/reports/eco2_access.txt
+	@if ! cmp -s $(BUILD)/droute.stamp $(BUILD)/reports/eco2_access.route; then \
+		rm -f $(BUILD)/reports/eco2_access.txt; \
+	fi
+	@cp $(BUILD)/droute.stamp $(BUILD)/reports/eco2_access.route
 	@for attempt in 1 2; do \
 		echo "eco2: running flow/eco2.tcl, attempt $$attempt"; start=$$SECONDS; \
 		if BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco2.tcl > $(LOGS)/eco2.log 2>&1; then \
