@@ -269,3 +269,27 @@ exited 2 on the damaged round with both logic checks failing::
 Placement and slack passed on it, and ``eco_touched_pct`` rose from 0.29514 to 0.2975, since the
 swap counts as one more resized cell. Not covered by a case: a round that breaks only placement,
 slack or the touched share.
+
+Chain check with delay cells
+----------------------------
+
+The chain check traced the chains through BUF cells only. Hold repair now also uses the kit's
+delay cells (HB4xp67), some of them on shift paths, and on the final database of run recovery-a0-1
+the check failed although the chains were whole::
+
+    check chains: FAIL
+      chain 0 does not reach scan_out[0]
+      u_core_reset.align_q\[0\]$_DFF_P_ is on no chain
+
+The scan shift simulation of the same netlist had passed all nine chains. The check now counts HB
+cells as buffers, and on that database it passes with the simulation's chain lengths::
+
+    check chains: ok (lengths 951 948 947 948 947 947 948 947 114)
+
+chain_broken.tcl, run by hand with ``CHECK_ONLY=chains`` on the same final database, still makes it
+fail::
+
+    case: u_core_reset.align_q\[0\]$_DFF_P_ cut off from u_group.u_repair.swept_q\[1\]$_SDFFE_PP0P_
+    check chains: FAIL
+      chain 0 does not reach scan_out[0]
+      u_core_reset.align_q\[0\]$_DFF_P_ is on no chain

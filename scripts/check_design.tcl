@@ -334,6 +334,7 @@ result slvt $problems [format "(%.1f%% of %d cells)" $share $total]
 
 # Scan chains
 # Chains are traced through buffers only: scan_in[i], then SI to QN from flop to flop, then scan_out[i].
+# Hold repair puts the kit's delay cells (HB*) on the shift paths, and they count as buffers.
 # A synchronizer's first stage may reach its second stage through inverters as well.
 proc matches_any {patterns name} {
     foreach pattern $patterns {
@@ -344,7 +345,7 @@ proc matches_any {patterns name} {
     return 0
 }
 
-proc buffer_loads {net {through {BUF*}}} {
+proc buffer_loads {net {through {BUF* HB*}}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -369,7 +370,7 @@ proc buffer_source {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[matches_any {BUF* HB*} [[$inst getMaster] getName]]} {
             return [buffer_source [[$inst findITerm A] getNet]]
         }
         return [$inst getName]
@@ -440,7 +441,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         if {[regexp {meta_q} $name]} {
             set partner [regsub {meta_q} $name q]
-            foreach load [buffer_loads [[$last findITerm QN] getNet] {BUF* INV*}] {
+            foreach load [buffer_loads [[$last findITerm QN] getNet] {BUF* HB* INV*}] {
                 if {[string match *dbBTerm* $load] || [[$load getInst] getName] ne $partner} {
                     lappend problems "$name feeds more than its second stage"
                     break
