@@ -256,14 +256,15 @@ after the first global-route trial of the change and before the A0 build that us
        48 ps ahead of the mean, which passes the check and fails sign-off.
      - high
      - The check also holds the furthest port register to 44.4 ps of the mean at SS and FF.
-     - clock_port_skew on the final database; tests/cases/clock_report_input_early.txt
+     - clock_port_skew on the final database (43.7 ps at SS in run recovery-a0-1);
+       tests/cases/clock_report_input_early.txt
    * - R23
      - Sign-off holds A0 to 46.3 ps of port-register skew, and B0 to 44.4 ps with A0's tree
        frozen. A0 at 45.5 ps passes and B0 then fails with no way to move a clock pin.
      - high
      - The check's 44.4 ps applies to A0's final database. The Budgets table lists the
        port-register skew and the input lead.
-     - clock_port_skew on A0; B0's sign-off
+     - clock_port_skew on A0; B0's sign-off (43.7 of 44.4 ps in run recovery-b0-1)
    * - R24
      - The routed window was derived from the move of the furthest register (+12 ps) added to the
        branch mean, so the spread inside the branch was left out.
@@ -285,7 +286,7 @@ after the first global-route trial of the change and before the A0 build that us
      - low
      - Both halves are looked at again until every leaf is within 48 um or has fewer than four
        sinks.
-     - the tree stage's log; sign-off's clock slew at TT
+     - the tree stage's log; sign-off's clock slew at TT (46.5 ps in run recovery-a0-1)
    * - R27
      - The hold saving rests on the branch's mean. A register 10 ps later than the mean at FF
        still needs two delay cells, and the plan allows the branch 30 ps of skew.

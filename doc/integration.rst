@@ -174,6 +174,24 @@ Because B0 changes only the threshold flavour of 125 cells, its abstract equals 
 byte (run views-b0-1), and its mean clock arrival is A0's. Its result outputs keep 6.6 ps of their
 400 ps budget inside the block at SS, against A0's 43.7 ps at 925.9 ps.
 
+Layout changes after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (commit 4ab5bd6) is the delivered layout, and the figures above are its own. The next
+layout release of both revisions moves some of them, with the same RTL, pins, outline and grid.
+Its builds recovery-a0-1 and recovery-b0-1 show the following, all estimates:
+
+* The 376 request input registers hang on an early branch of the tree, 41.7 ps ahead of the
+  others at SS and 29.9 ps at FF, so a request input has 58 ps less setup slack inside the block
+  at SS (+84.1 ps on A0, +47.0 ps on B0) and more hold (+31.2 ps at FF). The budget itself still
+  counts from the mean arrival, and the views carry the new figures.
+* The furthest port register is 43.7 ps from the mean at SS, against 18.4 ps in release 1.0.
+* The mean arrival of core_clk is 470.0 ps at SS and 342.1 ps at FF, and of evt_clk 175.0 and
+  130.8 ps.
+* Result outputs keep +68.5 ps (A0) and +31.4 ps (B0) of their budget inside the block at SS.
+* Power at TT on the workload is 142.4 mW for A0 and 145.1 mW for B0, and the static drop is
+  1.01% and 1.25% on A0 (1.03% and 1.27% on B0), as before.
+
 Scan
 ----
 

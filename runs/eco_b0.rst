@@ -164,6 +164,34 @@ TT on the workload at 888.8 ps (128.1 mW of it in the SRAMs). The router's check
 violations, the DRC deck found nothing judged in the 168 of 840 windows that it ran, and LVS found
 no open or short in 45,352 nets. B0 has 42,353 cells, as A0.
 
+B0 on the recovery flow's A0
+----------------------------
+
+Run ``recovery-b0-1`` made B0 from the final database of run recovery-a0-1 (flow of commit
+0adb3f7, runs/hold_cells.rst), with eco/ unchanged, since no report of that database asked for a
+change. That A0 missed 888.8 ps by 29.2 ps (TNS -210.9 ps, 20 endpoints), much as release 1.0's
+did. Round one took six passes::
+
+    round1 pass 1: 133 gates to SLVT, 0 kept for hold; setup ss -6.5 ps, tns -8.4 ps, 2 failing
+    round1 pass 5: 6 gates to SLVT, 0 kept for hold; setup ss 3.5 ps, tns 0.0 ps, 0 failing
+    round1 pass 6: 5 gates to SLVT, 0 kept for hold; setup ss 5.4 ps, tns 0.0 ps, 0 failing
+    cells changed in the round 162; changed from A0 162 (0 registers), 0.41% of 39848 cells
+
+Round two changed nothing. ``make b0-equiv`` (run ``b0-equiv-3``) passed both rounds on
+equivalence, the freeze, placement, slack and ``eco_touched_pct=0.40654``, and
+``make b0-signoff SIGNOFF_FLAGS="--record -j 8"`` passed every check::
+
+    check slvt: ok (11.2% of 39848 cells)
+    SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +5.4 ps at SS (TT +155.6, FF +229.2 ps), on ``u_key_w1_h1.s6_read`` into
+``u_readback.s7_data[203]``, and the result port ``res_dest`` keeps +29.8 ps. Hold is +23.8, +19.1
+and +8.8 ps at SS, TT and FF. The port-register skew is 43.7 ps at SS against B0's 44.4 ps, since
+the request input registers' early branch of A0's tree comes with it, so B0 holds only 0.8 ps of
+margin there. Static IR drop is 1.03% on VDD and 1.27% on VSS, power 145.1 mW at TT (128.1 mW in
+the SRAMs), clock slew 46.5 ps at TT. LVS found no open in 42,848 nets, and DRC nothing judged in
+168 of 840 windows. The figures of both releases side by side are in runs/hold_cells.rst.
+
 Earlier B0 runs
 ---------------
 

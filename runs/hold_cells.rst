@@ -392,11 +392,12 @@ BUFx4 did, so the closing ECO repairs them. The worst setup path is a key channe
 into its compare (``u_key_w1_h1.s5_bank`` to ``u_key_w1_h1.s6_match[1]``, +40.5 ps). The
 recovery-groute-2 configuration went on to the A0 build below.
 
-Recovery A0 build, unfinished
------------------------------
+Recovery A0 and B0 builds
+-------------------------
 
-Run ``recovery-a0-1`` is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` at commit 3839ba2 in the
-build folder of recovery-groute-2, so it took that run's stages up to global route as they were.
+Run ``recovery-a0-1`` is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` with the flow of commit
+3839ba2, in the build folder of recovery-groute-2, so it took that run's stages up to global route
+as they were.
 Detailed routing at 8 threads ended clean in 67 minutes (4,019 s), from 17,544 violations in the first
 iteration. Extracted, before the repair round (``eco2_before.txt``)::
 
@@ -406,22 +407,279 @@ iteration. Extracted, before the repair round (``eco2_before.txt``)::
     hold ss: worst slack 24.2 ps, wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
 
 Setup fell by 59 ps from global route (+40.5 ps), where release-1.0-rebuild fell by 9 and the
-second trial by 69. We have not yet read the paths to find why. The repair round gave 218 loads a
-slew repeater and repaired hold with 58 delay cells on 73 endpoints. Its incremental route then
-stopped after 51 minutes, again on an untouched register pin::
+second trial by 69. The worst endpoint is the same at both points, a key match register of the
+second way's slots 4 to 7 (``u_key_w1_h1.s6_match[1]``), and we timed the same path through the
+same cells in a session on each database. Its bank select launches at x = 509 um in its own
+channel, the selected key bit then runs west through two BUFx6f to a compare cell at x = 211 um,
+beside way 0's result pair, where the placer also put that bit's read-back register, and the
+compare's result returns east to the match register in the group region at x = 324 um. The clock
+moved in its favour by 8 ps, and the data path grew by 61 ps, nearly all of it on three wires of
+107 to 140 um in the south strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver, load)
+     - Wire capacitance, global route and extracted
+     - Wire delay at SS
+   * - place14177 to place14176, 107 um
+     - 23.4 and 32.8 fF (+40%)
+     - 22.7 and 45.5 ps
+   * - place14176 to the compare cell ``_40679_``, 139 um
+     - 32.9 and 37.1 fF (+13%)
+     - 74.8 and 86.6 ps
+   * - place13325 to ``u_key_w1_h1.s6_match[1]``, 113 um
+     - 26.9 and 32.5 fF (+21%)
+     - 49.7 and 64.6 ps
+
+The platform's resistance and capacitance per layer, which global routing uses, come from a
+correlation on other designs, and the strip that carries the east-west buses is more crowded than
+they were, so its long wires see more coupling than the estimate. Release 1.0's worst path had less
+wire in it. The repair round mends the four endpoints, so we did not widen the estimate for the
+whole block, which would have cost repair cells on every long net for four paths. In the first session of the run, the repair round gave 218 loads a slew repeater and repaired hold
+with 58 delay cells on 73 endpoints, and its incremental route then stopped after 51 minutes on an
+untouched register pin::
 
     [ERROR DRT-1231] Pin u_result_w1.s6_rdata\[0\]$_DFF_P_/SI does not have access point
     eco2: lost access points: u_result_w1.s6_rdata\[0\]$_DFF_P_/SI
     eco2: running flow/eco2.tcl, attempt 2
 
-The stage took the pin from the router's message and started the round again in a new session,
-with that register's nets rerouted, as flow/backend.mk now does. That second attempt was in its
-incremental route (1,482 violations at 30% of the second iteration) when work stopped. The swap
-round, the slew round, the finish stage and sign-off have not run, so there is no final figure of
-the recovery flow yet.
+The stage took the pin from the router's message and started again in a new session, which was
+still routing when work stopped. The stage now keeps that list while the detailed route it was
+found on stays (commit 0adb3f7). This list predated the change, so we wrote the file that ties it
+to the detailed route by hand before the run went on, and the round then ran once, with that
+register's nets rerouted, and routed clean in 91 minutes::
 
-The own clock report on the detailed route with its extracted parasitics (``clock_droute_ss.txt``)
-gave a mean arrival of 300.7 ps at SS, against 506.6 ps after repair. The trial's report at the
-same point gave 288.1 ps against 490.2 ps on its final database, so this report does not time the
-routed clock as the final one does, and we have not used it. The routed input lead and port-register
-skew are therefore still unknown.
+    repair round: 130 cells added, 7 resized or moved, 72 slew repeaters
+    nets rerouted: 288 (0 of them from the route's violations, those of 1 cells for lost access points), and those of 3544 cells beside them
+    detailed route: 0 violations after the last iteration
+    setup ss: worst slack 6.3 ps, wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
+    hold ff: worst slack 8.6 ps, wns 0.0 ps, tns 0.0 ps, 0 failing endpoints
+
+The swap round made no swap, and the slew round added 12 buffers and resized one cell, routed
+clean. On the final database the command gave SIGNOFF PASS::
+
+    SIGNOFF PASS cordoba_fdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own chain check failed on that database, because it traced the chains through
+BUF cells only, and hold repair now puts HB4xp67 cells on the shift paths. The scan shift simulation
+of the same netlist passed through all nine chains (951, 948, 947, 948, 947, 947, 948, 947 and 114
+flops). The check now counts the delay cells as buffers, and passes with those lengths
+(runs/flow_checks_bad_inputs.rst). The clock rows of signoff/pending are the open own checks.
+The SRAM lead is met now, at 37.7 ps or more at FF against the derived 32 ps.
+
+B0 was made from this database by eco/ as it stands (run ``recovery-b0-1``). No report of the new
+database asked for a change in eco/. Round one swapped 162 gates to SLVT in six passes, from
+-29.2 ps (TNS -210.9 ps, 20 endpoints) to +5.4 ps at 888.8 ps, round two had nothing to do, and
+``make b0-signoff SIGNOFF_FLAGS="--record -j 8"`` gave::
+
+    SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make b0-equiv`` on both rounds is in runs/eco_b0.rst. The views of both revisions were written
+again and both load tests passed (runs/views.rst).
+
+Before and after
+----------------
+
+Release 1.0 is run release-1.0-rebuild-2 (commit 4ab5bd6), the same figures as signoff-a0-3 and
+signoff-b0-4. The recovery runs are recovery-a0-1 and recovery-b0-1 (flow of commit 0adb3f7).
+Sign-off's figures are at SS unless a corner is named, and every slack and power figure is an
+estimate, because the SRAMs have typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, release 1.0
+     - A0, recovery-a0-1
+     - B0, release 1.0
+     - B0, recovery-b0-1
+   * - hold cells
+     - 5,324 (5,205 BUFx2, 119 BUFx4)
+     - 2,752 (all HB4xp67)
+     - A0's
+     - A0's
+   * - cells (taps and fill apart), cell area
+     - 42,353, 6,513.5 um2
+     - 39,848, 6,413.1 um2
+     - A0's
+     - A0's
+   * - routed utilization
+     - 52.8%
+     - 52.7%
+     - 52.8%
+     - 52.7%
+   * - power at TT on the workload, of it leakage
+     - 142.2 mW, 2.19 mW
+     - 142.4 mW, 2.19 mW
+     - 144.9 mW, 2.19 mW
+     - 145.1 mW, 2.19 mW
+   * - SLVT share
+     - 9.9%
+     - 10.8%
+     - 10.2%
+     - 11.2%
+   * - setup, func, SS / TT / FF (shift at SS)
+     - +9.1 / +180.1 / +260.3 ps (+481.6)
+     - +7.9 / +191.7 / +254.0 ps (+483.9)
+     - +5.8 / +143.0 / +223.2 ps (+481.6)
+     - +5.4 / +155.6 / +229.2 ps (+483.9)
+   * - hold, both modes, SS / TT / FF
+     - +18.3 / +20.8 / +9.4 ps
+     - +23.8 / +19.1 / +8.8 ps
+     - +18.3 / +20.8 / +9.4 ps
+     - +23.8 / +19.1 / +8.8 ps
+   * - A0's database at 888.8 ps (flow's route report)
+     - -28.0 ps, TNS -186.5 ps, 15 endpoints
+     - -29.2 ps, TNS -210.9 ps, 20 endpoints
+     -
+     -
+   * - instances touched by eco/
+     -
+     -
+     - 125 (0.30%)
+     - 162 (0.41%)
+   * - port-register skew, core_clk, SS / TT / FF (limit)
+     - 18.4 / 14.9 / 13.8 ps (46.3)
+     - 43.7 / 35.5 / 32.0 ps (46.3)
+     - 18.4 / 14.9 / 13.8 ps (44.4)
+     - 43.7 / 35.5 / 32.0 ps (44.4)
+   * - input branch's lead, SS and FF (own clock report)
+     - none, the inputs hang on the west region's tree
+     - 41.7 and 29.9 ps (furthest 45.8 and 33.5 ps)
+     - A0's
+     - A0's
+   * - clock slew at TT (limit 60 ps)
+     - 59.3 ps
+     - 46.5 ps
+     - 59.3 ps
+     - 46.5 ps
+   * - SRAM leads at FF, least and most of 16 (derived 32 ps)
+     - 30.9 ps (u_group_mem1) to 74.4 ps
+     - 37.7 ps (u_key_w1_h1 bank 0) to 75.7 ps
+     - A0's
+     - A0's
+
+B0 keeps A0's tree and placement, so its clock figures and hold cells are A0's. Hold cells by the
+unit that captures the delayed path (``make hold-cells``), with the request ports under u_request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capturing unit
+     - Release 1.0
+     - recovery-a0-1
+   * - u_request (of it from req_flow, req_mac, req_tag, req_bd)
+     - 2,681 (2,336)
+     - 669 (434)
+   * - u_group
+     - 843
+     - 593
+   * - u_readback
+     - 510
+     - 448
+   * - u_request_pipe
+     - 271
+     - 239
+   * - the four key channels
+     - 587
+     - 466
+   * - the two result channels
+     - 124
+     - 123
+   * - u_output, top-level logic and the rest
+     - 308
+     - 214
+
+We did not count all cells by unit, because the cells that placement and repair add carry no unit
+in their names. Clock insertion and skew per cluster, from the own clock report on each final
+database (mean insertion and skew in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Release 1.0, SS
+     - recovery-a0-1, SS
+     - Release 1.0, FF
+     - recovery-a0-1, FF
+   * - input registers (376)
+     - in the west region
+     - 452.5, 28.7
+     - in the west region
+     - 323.4, 16.6
+   * - west region
+     - 486.0, 33.0
+     - 475.5, 27.2
+     - 350.9, 30.9
+     - 333.9, 28.4
+   * - channel u_key_w0_h0
+     - 478.8, 17.5
+     - 476.8, 25.5
+     - 343.4, 19.6
+     - 332.7, 23.9
+   * - channel u_key_w0_h1
+     - 498.5, 22.5
+     - 493.7, 31.8
+     - 361.2, 18.7
+     - 348.3, 28.7
+   * - channel u_result_w0
+     - 494.9, 28.2
+     - 497.5, 35.2
+     - 358.6, 31.0
+     - 352.0, 43.5
+   * - group region
+     - 509.3, 46.6
+     - 515.5, 30.4
+     - 374.6, 53.9
+     - 379.8, 33.6
+   * - channel u_result_w1
+     - 495.3, 18.7
+     - 502.0, 19.4
+     - 360.8, 14.7
+     - 367.0, 13.9
+   * - channel u_key_w1_h0
+     - 481.1, 23.1
+     - 483.9, 23.3
+     - 340.6, 18.4
+     - 343.1, 18.5
+   * - channel u_key_w1_h1
+     - 470.7, 20.2
+     - 472.5, 20.4
+     - 334.7, 18.7
+     - 336.4, 18.8
+   * - evt_clk
+     - 228.9, 13.9
+     - 225.8, 19.7
+     - 152.9, 3.7
+     - 150.2, 9.9
+
+The sixteen SRAM clock pins lead their pin registers at FF by (recovery-a0-1, ps): key way 0
+69.9, 65.0, 65.0, 73.6; result way 0 68.5, 64.1; group 47.5, 40.8, 65.5, 66.7; result way 1
+73.1, 75.7; key way 1 62.6, 62.3, 37.7, 49.4.
+
+The worst paths at each corner, sign-off's lines (A0, func)::
+
+    setup/func/SS 0.007939 ns, u_key_w1_h1.s5_key[15]$_DFF_P_/QN to u_key_w1_h0.s6_match[3]$_SDFF_PP0_/D
+    setup/func/TT 0.19166 ns, u_key_w1_h1.u_bank0.u_ram/rd_out[118] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    setup/func/FF 0.25401 ns, u_key_w1_h1.u_bank0.u_ram/rd_out[99] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    hold/func/SS 0.023842 ns, u_group.u_group_mem3.u_ram/rd_out[27] to u_group.u_repair.g_sweep[3].u_sweep.held_q[27]$_DFF_P_/D
+    hold/func/TT 0.019104 ns, u_request_pipe.s6_member_index[14]$_DFF_P_/QN to u_key_w0_h1.s4_wdata[82]$_DFF_P_/SI
+    hold/func/FF 0.008793 ns, u_result_w0.s6_rdata[19]$_DFF_P_/QN to u_group.g_pins[0].u_pins.addr[3]$_DFF_P_/D
+
+and B0's at 888.8 ps, where only the setup lines differ::
+
+    setup/func/SS 0.005412 ns, u_key_w1_h1.s6_read$_SDFF_PP0_/QN to u_readback.s7_data[203]$_DFF_P_/D
+    setup/func/TT 0.17226 ns, u_key_w1_h1.u_bank0.u_ram/rd_out[102] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    setup/func/FF 0.22921 ns, u_key_w1_h1.u_bank0.u_ram/rd_out[118] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+
+The input branch's lead grew from 19.5 ps at SS after repair to 41.7 ps on the final database,
+22 ps, where the trial had moved by 12. It is inside the specification's 32 ps within 10 ps, and
+the furthest port register, ``u_request.s1_flow[210]``, stands 43.7 ps from the mean at SS. That
+is inside A0's 46.3 ps but leaves B0 0.8 ps below its 44.4 ps, so the margin rests on B0 keeping
+A0's tree exactly. The skew within u_result_w0 and the group region, and in u_key_w0_h1 at SS,
+is still over the plan's 30 ps and stays open in signoff/pending with its cause.
+
+What was not done or not checked: we did not trace why the routed lead moved by 22 ps rather
+than 12. The figures are from this build folder, which kept recovery-groute-2's stages; the
+rebuild of both revisions from an empty build folder for release 1.1 has not run.

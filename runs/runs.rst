@@ -423,14 +423,24 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - cells 6,395.0, 52.6%
      - hold_cells.rst
    * - recovery-a0-1
-     - 3839ba2, on recovery-groute-2's global route
-     - detailed route clean (67 min at 8 threads); the repair round's first attempt stopped on
-       DRT-1231 at ``u_result_w1.s6_rdata[0]`` /SI after 51 min, and its automatic second attempt
-       with that pin's nets rerouted was unfinished when work stopped
-     - -18.9 extracted, before the repair round
-     - -33.8
-     - -8.0 (12 endpoints)
+     - 3839ba2's flow (0adb3f7 keeps the access-point list), on recovery-groute-2's global route
+     - signed off (SIGNOFF PASS); detailed route -18.9 extracted before the repair round, whose
+       first attempt stopped on DRT-1231 and whose second routed clean; 2,752 hold cells, 39,848
+       cells; -29.2 ps (TNS -210.9, 20 endpoints) at 888.8 ps
+     - +7.9
      - 0
-     - router 0 before the round
-     -
+     - +8.8
+     - 0
+     - router 0, deck: nothing judged in 168 of 840 windows
+     - cells 6,413.1, 52.7%
      - hold_cells.rst
+   * - recovery-b0-1, b0-equiv-3
+     - 0adb3f7, eco/ rounds on recovery-a0-1's final database
+     - B0 signed off (SIGNOFF PASS) at 888.8 ps: +5.4 ps, TNS 0, hold +8.8 ps; 162 swaps (0.41%)
+     - (888.8 ps) +5.4
+     - 0
+     - +8.8
+     - 0
+     - router 0, deck: nothing judged in 168 of 840 windows
+     - cells 6,413.1, 52.7%
+     - eco_b0.rst

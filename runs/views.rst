@@ -262,3 +262,81 @@ in both revisions, and 177.7 and 133.3 ps for evt_clk. B0's result outputs keep 
 400 ps budget inside the block at SS. The other items of "Not checked" above still hold for these
 views: no DRC or LVS on the copied GDS, no timing model of the shift mode, no TT view and no
 antenna figures in the abstract.
+
+Views of the recovery builds
+----------------------------
+
+Runs views-a0-4 and views-b0-2 (flow of commit 0adb3f7) wrote the views of recovery-a0-1's and
+recovery-b0-1's final databases (runs/hold_cells.rst). ``make signoff`` wrote A0's, and B0's came
+from ``make -o b0 -o finish views-b0``, since the B0 database had just been built. B0's abstract
+again equals A0's byte for byte. The flat timing from the views and both load tests passed::
+
+    views timing ss setup +7.9 ps       (B0 at 888.8 ps: +5.4 ps)
+    views timing ss hold +23.8 ps       (+23.8 ps)
+    views timing ff setup +254.0 ps     (+229.2 ps)
+    views timing ff hold +8.8 ps        (+8.8 ps)
+
+    revision a0, corner ss, core_clk 925.9 ps, mean arrival core_clk 470.0 ps, evt_clk 175.0 ps
+    integration load a0 ss: PASS
+    integration load a0 ff: PASS
+    integration load b0 ss: PASS
+    integration load b0 ff: PASS
+
+The flat timing equals sign-off's at both corners this time, FF setup included. Worst slack of
+each port group in ps, at the top through the timing model and inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - A0 SS, top / block
+     - A0 FF, top / block
+     - B0 SS, top / block
+     - B0 FF, top / block
+   * - request setup
+     - +180.3 / +84.1
+     - +367.5 / +310.5
+     - +143.2 / +47.0
+     - +330.4 / +273.4
+   * - request hold
+     - +138.2 / +93.1
+     - +69.8 / +31.2
+     - +138.2 / +93.1
+     - +69.8 / +31.2
+   * - result setup
+     - +77.1 / +68.5
+     - +272.3 / +266.4
+     - +40.0 / +31.4
+     - +235.2 / +229.3
+   * - result hold
+     - +125.4 / +107.5
+     - +46.2 / +38.7
+     - +125.4 / +107.5
+     - +46.2 / +38.7
+   * - event in setup
+     - +520.6 / +434.5
+     - +760.3 / +713.9
+     - +520.6 / +434.5
+     - +760.3 / +713.9
+   * - event in hold
+     - +86.2 / +89.9
+     - +67.0 / +59.8
+     - +86.2 / +89.9
+     - +67.0 / +59.8
+   * - event out setup
+     - +672.9 / +661.2
+     - +851.7 / +845.3
+     - +672.9 / +661.2
+     - +851.7 / +845.3
+   * - event out hold
+     - +254.0 / +230.7
+     - +146.0 / +134.5
+     - +254.0 / +230.7
+     - +146.0 / +134.5
+
+Against release 1.0 the request inputs lost 58 ps of setup inside the block at SS (+142.0 to
++84.1 ps on A0), because their registers are now clocked about 42 ps ahead of the others, and the
+request hold at FF gained 9 ps (+21.9 to +31.2 ps) with a quarter of the hold cells. The result
+outputs gained 25 ps of setup at SS (B0 +6.6 to +31.4 ps). The mean clock arrival is 470.0 ps at SS
+and 342.1 ps at FF for core_clk (471.7 and 348.3 ps before). The items under "Not checked" above
+still hold for these views.
