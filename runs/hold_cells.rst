@@ -680,6 +680,14 @@ is inside A0's 46.3 ps but leaves B0 0.8 ps below its 44.4 ps, so the margin res
 A0's tree exactly. The skew within u_result_w0 and the group region, and in u_key_w0_h1 at SS,
 is still over the plan's 30 ps and stays open in signoff/pending with its cause.
 
-What was not done or not checked: we did not trace why the routed lead moved by 22 ps rather
-than 12. The figures are from this build folder, which kept recovery-groute-2's stages; the
+The lead's move comes from the tree's estimate. From the repair stage to the final database
+(own clock report, SS) the input registers came 35.5 ps earlier and the west region 35.0 ps, the
+channels of way 0 33, 16 and 10 ps, those of way 1 1 to 26 ps, and the group region 9 ps later. The
+tree is balanced on an estimate of every clock wire as M5, and the routed trunk towards the middle
+of the die is slower than that against the short west branches, so the west registers gain on the
+mean. The input branch sits in the west and the mean leans on the group region's 1,871 registers,
+so the lead grew by 22 ps. A next tree would aim the branch at the routed figure with this move,
+or balance against per-cluster corrections measured on a routed database.
+
+What was not done or not checked: the figures are from this build folder, which kept recovery-groute-2's stages; the
 rebuild of both revisions from an empty build folder for release 1.1 has not run.
