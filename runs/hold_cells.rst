@@ -1,13 +1,15 @@
 Hold-repair cells
 =================
 
-The final A0 database holds 5,324 hold cells against the well under 3,000 that the closure work
+Release 1.0's final A0 database holds 5,324 hold cells against the well under 3,000 that the closure work
 aimed at. We counted them by the unit whose register launches the path that each one delays and the
 unit that captures it (``make hold-cells``, scripts/hold_cells.tcl, which looks through the port
 buffers so that a port's chain counts once). The counts below come from run ``release-1.0-rebuild``,
 the rebuild from an empty build folder, at the repair stage and at global route. Those stages gave
 exactly the figures of the earlier builds (5,091 cells after repair, 5,210 at global route), so the
-picture holds for the released database, which adds the closing ECO's 114.
+picture holds for the released database, which adds the closing ECO's 114. The recovery flow
+that came out of this work brought A0 to 2,752 and signed off both revisions (runs recovery-a0-1 and
+recovery-b0-1, in the last section).
 
 Where they are
 --------------
