@@ -691,5 +691,11 @@ mean. The input branch sits in the west and the mean leans on the group region's
 so the lead grew by 22 ps. A next tree would aim the branch at the routed figure with this move,
 or balance against per-cluster corrections measured on a routed database.
 
+To see that a rebuild from an empty build folder reaches the same layout, run
+``recovery-groute-3`` cloned commit 474807d afresh, ran ``make ci`` and then ``make groute`` in
+its own empty build folder (4 threads). Its global-route database is byte for byte that of
+recovery-groute-2 and recovery-a0-1 (MD5 6989b94b...), with the same figures (2,694 hold cells,
++40.5 ps at SS).
+
 What was not done or not checked: the figures are from this build folder, which kept recovery-groute-2's stages; the
 rebuild of both revisions from an empty build folder for release 1.1 has not run.

@@ -434,6 +434,16 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - router 0, deck: nothing judged in 168 of 840 windows
      - cells 6,413.1, 52.7%
      - hold_cells.rst
+   * - recovery-groute-3
+     - 474807d, a fresh clone and an empty build folder (``make ci``, then ``make groute``)
+     - global route; database byte for byte recovery-groute-2's
+     - +40.5
+     - 0
+     - -20.4 (31 endpoints)
+     - 0
+     -
+     - cells 6,395.0, 52.6%
+     - hold_cells.rst
    * - recovery-b0-1, b0-equiv-3
      - 0adb3f7, eco/ rounds on recovery-a0-1's final database
      - B0 signed off (SIGNOFF PASS) at 888.8 ps: +5.4 ps, TNS 0, hold +8.8 ps; 162 swaps (0.41%)
