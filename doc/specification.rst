@@ -329,7 +329,10 @@ B0 keeps A0's tree, so A0's final database must already meet 44.4 ps. In the rou
 input branch (run ``hold-cells-trial-2-final``) the furthest input register was 3 ps ahead of its
 branch's mean after the tree and moved 12 ps further ahead from global route to the extracted
 route at SS (43.0 to 55.0 ps). With a lead of 22 ps the furthest register then lands near 37 ps,
-7 ps inside B0's limit. The routed lead at SS is planned at 32 ps within 10 ps. The clock check
+7 ps inside B0's limit. The routed lead at SS is planned at 32 ps within 10 ps. The first build
+with this plan (run ``recovery-a0-1``) moved further, from 19.5 ps after repair to 41.7 ps routed,
+and put the furthest register at 43.7 ps, 0.8 ps inside B0's limit, because the routed tree
+reaches the west clusters earlier than its estimate and the group region later. The clock check
 (scripts/check_clock.tcl) holds the input branch's mean lead to that window at SS on the final
 database, holds the furthest port register to 44.4 ps at SS and FF, judges the input registers'
 skew with the other clusters, and leaves them out of the west region. At FF the lead is printed
