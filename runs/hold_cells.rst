@@ -695,7 +695,8 @@ To see that a rebuild from an empty build folder reaches the same layout, run
 ``recovery-groute-3`` cloned commit 474807d afresh, ran ``make ci`` and then ``make groute`` in
 its own empty build folder (4 threads). Its global-route database is byte for byte that of
 recovery-groute-2 and recovery-a0-1 (MD5 6989b94b...), with the same figures (2,694 hold cells,
-+40.5 ps at SS).
++40.5 ps at SS). ``make droute`` in the same folder then gave recovery-a0-1's detailed-route
+database byte for byte (MD5 019560a1...), clean, in 4,904 s against 4,019 s.
 
 What was not done or not checked: the figures are from this build folder, which kept recovery-groute-2's stages; the
 rebuild of both revisions from an empty build folder for release 1.1 has not run.

@@ -436,7 +436,8 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - hold_cells.rst
    * - recovery-groute-3
      - 474807d, a fresh clone and an empty build folder (``make ci``, then ``make groute``)
-     - global route; database byte for byte recovery-groute-2's
+     - detailed route, clean in 4,904 s; the global and detailed routes byte for byte those of
+       recovery-groute-2 and recovery-a0-1
      - +40.5
      - 0
      - -20.4 (31 endpoints)
