@@ -174,12 +174,12 @@ Because B0 changes only the threshold flavour of 125 cells, its abstract equals 
 byte (run views-b0-1), and its mean clock arrival is A0's. Its result outputs keep 6.6 ps of their
 400 ps budget inside the block at SS, against A0's 43.7 ps at 925.9 ps.
 
-Layout changes after release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 (commit 4ab5bd6) is the delivered layout, and the figures above are its own. The next
-layout release of both revisions moves some of them, with the same RTL, pins, outline and grid.
-Its builds recovery-a0-1 and recovery-b0-1 show the following, all estimates:
+Release 1.1 (commit 366ff40) is the delivered layout. The figures above are those of release 1.0
+(commit 4ab5bd6), and release 1.1 moves some of them, with the same RTL, pins, outline and grid.
+Its run release-1.1 shows the following, all estimates:
 
 * The 376 request input registers hang on an early branch of the tree, 41.7 ps ahead of the
   others at SS and 29.9 ps at FF, so a request input has 58 ps less setup slack inside the block

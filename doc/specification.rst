@@ -505,6 +505,11 @@ ECO scripts under eco/. Its commit, the verdicts of the whole sign-off and of th
 both configurations, and the time they took are in the release record (runs/release.rst). The
 project's clock plan checks stay open in it, with the figures that signoff/pending gives.
 
+Release 1.1 delivers both revisions again from commit 366ff40, with the same RTL, pins, outline
+and grid and a new layout: hold repair with the kit's delay cells, the request input registers on
+an early branch of the tree, and wide clock leaves split. Release 1.0 stays buildable from its
+commit.
+
 Not in this design
 ------------------
 

@@ -184,7 +184,7 @@ equivalence, the freeze, placement, slack and ``eco_touched_pct=0.40654``, and
     check slvt: ok (11.2% of 39848 cells)
     SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup is +5.4 ps at SS (TT +155.6, FF +229.2 ps), on ``u_key_w1_h1.s6_read`` into
+Setup is +5.4 ps at SS (TT +172.3, FF +229.2 ps; the earlier record said +155.6 at TT, see runs/release.rst), on ``u_key_w1_h1.s6_read`` into
 ``u_readback.s7_data[203]``, and the result port ``res_dest`` keeps +29.8 ps. Hold is +23.8, +19.1
 and +8.8 ps at SS, TT and FF. The port-register skew is 43.7 ps at SS against B0's 44.4 ps, since
 the request input registers' early branch of A0's tree comes with it, so B0 holds only 0.8 ps of

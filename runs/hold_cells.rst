@@ -525,7 +525,7 @@ estimate, because the SRAMs have typical-only views.
      - +9.1 / +180.1 / +260.3 ps (+481.6)
      - +7.9 / +191.7 / +254.0 ps (+483.9)
      - +5.8 / +143.0 / +223.2 ps (+481.6)
-     - +5.4 / +155.6 / +229.2 ps (+483.9)
+     - +5.4 / +172.3 / +229.2 ps (+483.9)
    * - hold, both modes, SS / TT / FF
      - +18.3 / +20.8 / +9.4 ps
      - +23.8 / +19.1 / +8.8 ps
@@ -698,5 +698,7 @@ recovery-groute-2 and recovery-a0-1 (MD5 6989b94b...), with the same figures (2,
 +40.5 ps at SS). ``make droute`` in the same folder then gave recovery-a0-1's detailed-route
 database byte for byte (MD5 019560a1...), clean, in 4,904 s against 4,019 s.
 
-What was not done or not checked: the figures are from this build folder, which kept recovery-groute-2's stages; the
-rebuild of both revisions from an empty build folder for release 1.1 has not run.
+What was not done or not checked: recovery-a0-1's figures are from a build folder that kept
+recovery-groute-2's stages. Release 1.1 (run release-1.1, runs/release.rst) rebuilt both revisions
+from an empty build folder at commit 366ff40 and gave the same figures, so the tables above are
+release 1.1's too.

@@ -1,5 +1,164 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 366ff40, a layout-only release of both revisions with release 1.0's RTL
+(frozen at 0b34845), pins, outline and grid. Hold repair may use the kit's delay cells, the
+request input registers hang on an early branch of the clock tree, wide clock leaves are split,
+and the closing ECO's repair round reroutes the nets of a register whose pin lost its access point
+(runs/hold_cells.rst). Run ``release-1.1`` cloned the release commit afresh on a new machine
+(Debian 13, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d), linked its build folder to an empty folder,
+and ran ``make signoff SIGNOFF_FLAGS="--release -j 8"`` for A0. Once A0's finish stage had written
+the final database, ``make b0-rounds`` (the rounds of ``make b0``, whose finish prerequisite was
+then being built by the same checkout) and ``make b0-signoff SIGNOFF_FLAGS=--release`` ran beside
+A0's views and sign-off, followed by ``make views-b0``, ``make integration-load-b0``,
+``make integration-load`` and ``make b0-equiv``. Detailed routing and the two rerouting ECO rounds
+ran at their fixed 8 threads, the other stages at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - synthesis to global route
+     - global route +40.5 ps setup at SS, -20.4 ps hold at FF (31 endpoints), 2,694 hold cells,
+       overflow 0; database byte for byte that of recovery-groute-2 (MD5 6989b94b...)
+     - 32 min (synthesis 94 s, placement 133 s, global route 434 s)
+   * - detailed route
+     - 0 violations; database byte for byte that of recovery-a0-1 (MD5 019560a1...)
+     - 5,028 s
+   * - repair round
+     - first attempt stopped on DRT-1231 at ``u_result_w1.s6_rdata[0]/SI``, as in recovery-a0-1;
+       the second, with that register's nets rerouted, added 130 cells and 72 slew repeaters and
+       routed clean
+     - about 57 min and 4,997 s
+   * - swap and slew rounds, finish
+     - no swap; 12 slew buffers and one resize, routed clean; final +7.9 ps setup at SS, +8.8 ps
+       hold at FF, 39,848 cells, 2,752 hold cells; the routed picture equals runs/route.png byte
+       for byte
+     - 68 s, 3,683 s and 50 s
+   * - ``make signoff`` for A0, with the views
+     - ``SIGNOFF PASS cordoba_fdb: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+       levels, faults``, record 19 of 19; own parts: scan shift, four-state reset and design
+       check pass, clock check fails on the two open rows of signoff/pending
+     - 38 min (02:28 to 03:05)
+   * - ``make b0-rounds``
+     - 162 threshold swaps (0.41%) in round one, none in round two; +5.4 ps setup at SS at
+       888.8 ps, +8.8 ps hold at FF, SLVT 11.2% (4,452 of 39,848)
+     - 5 min
+   * - ``make b0-signoff``, ``make b0-equiv``
+     - ``SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+       faults``, frozen and equivalence pass, record 20 of 20, touched 0.41%;
+       ``check slvt: ok (11.2% of 39848 cells)``; b0-equiv: see below
+     - 42 min for b0-signoff
+   * - ``make views-b0``, load tests of A0 and B0
+     - views of both written; load test PASS at SS and FF for both revisions; B0's abstract
+       equals A0's byte for byte; flat timing from A0's views equals sign-off (+7.9 and +254.0 ps
+       setup, +23.8 and +8.8 ps hold at SS and FF)
+     - 5 min for B0's views and load test
+
+From an empty folder to A0's final database took 5 h 21 min, and to both verdicts 6 h 9 min. Every
+stage summary and figure equalled those of recovery-a0-1 and recovery-b0-1, so the figures and
+tables of runs/hold_cells.rst (Recovery A0 and B0 builds, Before and after) are release 1.1's.
+Sign-off's own lines::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff: own checks open: clock_insertion clock_skew clock_insertion clock_skew
+    signoff: parts that failed: signoff-clock
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The worst paths that sign-off reports, func mode::
+
+    A0 setup/func/SS +7.9 ps   u_key_w1_h1.s5_key[15]$_DFF_P_/QN to u_key_w1_h0.s6_match[3]$_SDFF_PP0_/D
+    A0 setup/func/TT +191.7 ps u_key_w1_h1.u_bank0.u_ram/rd_out[118] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    A0 setup/func/FF +254.0 ps u_key_w1_h1.u_bank0.u_ram/rd_out[99] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    B0 setup/func/SS +5.4 ps   u_key_w1_h1.s6_read$_SDFF_PP0_/QN to u_readback.s7_data[203]$_DFF_P_/D
+    B0 setup/func/TT +172.3 ps u_key_w1_h1.u_bank0.u_ram/rd_out[102] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    B0 setup/func/FF +229.2 ps u_key_w1_h1.u_bank0.u_ram/rd_out[118] to u_key_w1_h1.s6_match[1]$_SDFF_PP0_/D
+    hold/func/SS +23.8 ps      u_group.u_group_mem3.u_ram/rd_out[27] to u_group.u_repair.g_sweep[3].u_sweep.held_q[27]$_DFF_P_/D
+    hold/func/TT +19.1 ps      u_request_pipe.s6_member_index[14]$_DFF_P_/QN to u_key_w0_h1.s4_wdata[82]$_DFF_P_/SI
+    hold/func/FF +8.8 ps       u_result_w0.s6_rdata[19]$_DFF_P_/QN to u_group.g_pins[0].u_pins.addr[3]$_DFF_P_/D
+
+The hold paths are the same in both revisions.
+
+Figures
+~~~~~~~
+
+Sign-off's figures of run release-1.1. The SRAMs have typical-only views, so slack, power and IR
+drop are estimates. Release 1.0's figures are in its section below, and both side by side, with
+hold cells by unit and the clock per cluster, in runs/hold_cells.rst (Before and after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, 925.9 ps
+     - B0, 888.8 ps
+   * - setup slack at SS, TT, FF (func)
+     - +7.9, +191.7, +254.0 ps
+     - +5.4, +172.3, +229.2 ps
+   * - setup slack at SS, TT, FF (shift)
+     - +483.9, +607.1, +676.9 ps
+     - the same
+   * - hold slack at SS, TT, FF (both modes)
+     - +23.8, +19.1, +8.8 ps
+     - the same
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - clock slew at TT, port-register skew at SS (limit)
+     - 46.5 ps, 43.7 ps (46.3 ps)
+     - 46.5 ps, 43.7 ps (44.4 ps)
+   * - static IR drop, VDD and VSS
+     - 1.01%, 1.25%
+     - 1.03%, 1.27%
+   * - power at TT on the workload
+     - 142.4 mW
+     - 145.1 mW
+   * - cells (taps and fill apart), hold-repair cells, SLVT share
+     - 39,848, 2,752 (all HB4xp67), 10.8%
+     - the same cells, 11.2%
+   * - instances touched by the ECO
+     -
+     - 162 threshold swaps, 0 added, 0.41%
+   * - die, routed utilization
+     - 554.04 x 140.13 um (77,638 um2), 52.7%
+     - A0's
+   * - router violations, DRC deck, LVS
+     - 0; nothing judged in 168 of 840 windows; no open or short in 42,848 nets
+     - the same
+
+The own clock check gave the figures of signoff/pending: mean insertion 452.5 to 515.5 ps at SS,
+skew over 30 ps in u_key_w0_h1 (31.8 ps), u_result_w0 (35.2 ps) and the group region (30.4 ps) at
+SS, every SRAM lead at 32 ps or more at FF, the input registers 41.7 ps ahead at SS (furthest
+45.8 ps). ``make hold-cells`` on the final database gave 2,752 HB4xp67, 434 of them on the request
+ports.
+
+B0's setup at TT is +172.3 ps here, while the records of recovery-b0-1 gave +155.6 ps. Every other
+figure of both runs is equal, and that run's report was no longer on the machine to compare, so we
+take +172.3 ps, the release's, and the earlier figure as a transcription slip that we could not
+confirm.
+
+Not covered
+~~~~~~~~~~~
+
+* The lock comparison was not applicable in the release clone, because the clone did not sit
+  beside the locked copy of the limits. ``signoff run --only lock`` passed in the working
+  checkout on the same day, and the locked files are the same at the release commit.
+* The DRC deck ran on its default sample of 168 of the 840 windows for each revision. No further
+  draws were made on release 1.1's GDS.
+* The shift-mode setup figures at TT and FF are sign-off's; B0's equal A0's, since shift runs at
+  10 ns.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 is commit 4ab5bd6. Both revisions gave SIGNOFF PASS under the release bars from a
 fresh clone of that commit on 22 December (run ``release-1.0``), and the views of both built and
@@ -7,7 +166,7 @@ loaded in an empty top. The project's own clock plan checks failed as signoff/pe
 A0 and B0 are delivered with those three items open.
 
 How it ran
-----------
+~~~~~~~~~~
 
 The clone had no local change (``git status`` empty). Its build folder was a link to the build
 cache of the earlier runs, and every stage's stamp matched the content of its inputs at
@@ -54,7 +213,7 @@ the shown precision. Sign-off's own lines::
     SIGNOFF PASS cordoba_fdb_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures
--------
+~~~~~~~
 
 Sign-off's figures of the release run. The SRAMs have typical-only views, so slack, power and IR
 drop are estimates.
@@ -100,7 +259,7 @@ drop are estimates.
      - the same
 
 Not covered
------------
+~~~~~~~~~~~
 
 * The release bars did not widen the DRC deck's sample: it ran on the same 168 of 840 windows as
   the ordinary runs. Six more draws on A0's GDS in the release clone (``signoff run
@@ -123,7 +282,7 @@ Not covered
   signoff/pending.
 
 Rebuild from an empty build folder
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``release-1.0-rebuild`` cloned commit 5b8e480, whose flow, RTL, constraints and sign-off
 configuration equal those of release commit 4ab5bd6 (the commits between them change only the
@@ -146,7 +305,7 @@ the rebuilt database but had not finished when work stopped, so B0 has no rebuil
 
 
 Both revisions from an empty build folder at the release commit
----------------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``release-1.0-rebuild-2`` cloned the release commit 4ab5bd6 itself on a new machine (Debian
 13, OpenROAD 26Q2, Yosys 0.69, signoff 1.6d), linked its build folder to an empty folder, and ran

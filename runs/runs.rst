@@ -455,3 +455,15 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - router 0, deck: nothing judged in 168 of 840 windows
      - cells 6,413.1, 52.7%
      - eco_b0.rst
+   * - release-1.1
+     - 366ff40 (release)
+     - clean clone, empty build folder, new machine: A0 to GDS in 5 h 21 min, every stage equal to
+       recovery-a0-1 (global and detailed route byte for byte); ``make signoff`` SIGNOFF PASS (record 19 of 19); B0
+       SIGNOFF PASS at 888.8 ps (record 20 of 20; 162 swaps, 0.41%); views of both load
+     - +7.9 (B0 at 888.8 ps: +5.4)
+     - 0
+     - +8.8
+     - 0
+     - 0 router; deck nothing judged in 168 of 840 windows
+     - cells 6,413.1, 52.7%
+     - release.rst
