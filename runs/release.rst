@@ -52,8 +52,9 @@ ran at their fixed 8 threads, the other stages at 4.
    * - ``make b0-signoff``, ``make b0-equiv``
      - ``SIGNOFF PASS cordoba_fdb_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels,
        faults``, frozen and equivalence pass, record 20 of 20, touched 0.41%;
-       ``check slvt: ok (11.2% of 39848 cells)``; b0-equiv: see below
-     - 42 min for b0-signoff
+       ``check slvt: ok (11.2% of 39848 cells)``; ``make b0-equiv`` exit 0, each round passing
+       equivalence, freeze, placement, slack and eco_touched_pct
+     - 42 min and 11 min
    * - ``make views-b0``, load tests of A0 and B0
      - views of both written; load test PASS at SS and FF for both revisions; B0's abstract
        equals A0's byte for byte; flat timing from A0's views equals sign-off (+7.9 and +254.0 ps
