@@ -244,22 +244,33 @@ integration-load-cases:
 	scripts/test_integration_load.sh $(BUILD)/views a0 925.9
 
 # The whole sign-off of A0 from a clean checkout, with the project's own checks of the final
-# design. Every part runs. A failed own check that signoff/pending lists is open, any other fails.
-SIGNOFF_PARTS := signoff-scan-shift xcheck signoff-design signoff-clock signoff-run
+# design. Every part runs. A part that fails counts as open only when every own check that it
+# failed stands in signoff/pending and it printed no error. Any other failed part, or a run without
+# SIGNOFF PASS or OPEN from the command, makes the target fail.
+SIGNOFF_PARTS := signoff-scan-shift xcheck signoff-design signoff-clock signoff-repair signoff-run
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff: finish views
-	@rm -f $(LOGS)/signoff_parts.log; failed=""; \
+	@rm -f $(LOGS)/signoff_parts.log build/signoff/cordoba_fdb.log; mkdir -p $(LOGS); \
+	failed=""; open=""; \
 	for part in $(SIGNOFF_PARTS); do \
-		$(MAKE) --no-print-directory $$part 2>&1 | tee -a $(LOGS)/signoff_parts.log || failed="$$failed $$part"; \
-	done; \
-	open=""; \
-	for check in $$(sed -n 's/^check \([a-z_]*\).*FAIL.*/\1/p' $(LOGS)/signoff_parts.log); do \
-		if grep -q "^$$check " signoff/pending 2>/dev/null; then open="$$open $$check"; \
-		else echo "signoff: own check $$check failed and is not pending"; fi; \
+		$(MAKE) --no-print-directory $$part > $(LOGS)/$$part.log 2>&1; code=$$?; \
+		cat $(LOGS)/$$part.log | tee -a $(LOGS)/signoff_parts.log; \
+		[ $$code -eq 0 ] && continue; \
+		checks=$$(sed -n 's/^check \([a-z_]*\).*FAIL.*/\1/p' $(LOGS)/$$part.log); \
+		verdict=open; \
+		[ -n "$$checks" ] || verdict=failed; \
+		! grep -q "^Error\|^ERROR\|^\[ERROR" $(LOGS)/$$part.log || verdict=failed; \
+		for check in $$checks; do \
+			if grep -q "^$$check " signoff/pending; then open="$$open $$check"; \
+			else echo "signoff: own check $$check failed and is not pending"; verdict=failed; fi; \
+		done; \
+		[ $$verdict = open ] || failed="$$failed $$part"; \
 	done; \
 	echo "signoff: own checks open:$${open:- none}"; \
 	echo "signoff: parts that failed:$${failed:- none}"; \
-	grep "^SIGNOFF" build/signoff/cordoba_fdb.log || echo "signoff: no verdict"
+	verdict=$$(grep "^SIGNOFF" build/signoff/cordoba_fdb.log 2>/dev/null); \
+	echo "$${verdict:-signoff: no verdict}"; \
+	[ -z "$$failed" ] && echo "$$verdict" | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 signoff-scan-shift:
 	scripts/scan_shift.sh -c $(BUILD)/chains.txt $(BUILD)/final/6_final.odb
@@ -274,6 +285,11 @@ signoff-clock:
 			> $(LOGS)/check_clock_$$corner.log 2>&1 || status=1; \
 		echo "$$corner:"; grep -A3 "^check\|rror" $(LOGS)/check_clock_$$corner.log; \
 	done; exit $$status
+
+# The repair bound while read-backs of one group memory fill the reserved slot, a listed miss
+.PHONY: repair-readback
+signoff-repair repair-readback:
+	scripts/repair_readback.sh
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:

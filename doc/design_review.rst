@@ -29,9 +29,12 @@ the bench run (``test=NAME``) or the flow run that covers the finding.
        link-down is never cleared. A dump of 2,048 key rows delays repair past 40,000 cycles.
      - high
      - Each group memory is swept on its own in every cycle in which no request accesses it.
-       Key, result and status operations, misses and direct hits leave all four free.
+       Key, result and status operations, misses and direct hits leave all four free. A group
+       row read-back still takes its memory, so read-backs of group memory k in every reserved
+       slot, with lookups of memory k in the other cycles, still stop that sweep. This part is not
+       fixed and stands in signoff/pending as repair_readback.
      - test=starve (group memory 0 free only in the reserved slot, which carries status reads and
-       read-backs)
+       read-backs of other memories); ``make repair-readback``, which fails on the part not fixed
    * - R3
      - A core reset in mid-sweep restarted both FIFO pointers, so queued events were lost and a
        leaf stayed live in the rows not yet swept.
@@ -50,8 +53,9 @@ the bench run (``test=NAME``) or the flow run that covers the finding.
      - 13 events on consecutive evt_clk cycles overflowed the FIFO and batch, and events 5 to 8
        finished near 24,576 cycles, not 16,384.
      - high
-     - evt_ready added on the east edge. Entries stay in the FIFO until their batch ends, a batch
-       takes the four oldest, and an event waits at most two sweeps.
+     - evt_ready added on the east edge. Entries stay in the FIFO until their batch ends, and a batch
+       takes the four oldest. A batch of one can leave seven events behind it, so an event waits
+       at most three sweeps, 28,426 cycles (the interface document, Repair).
      - test=repair (24 events against evt_ready back-pressure, each within its bound)
    * - R6
      - A request at the first edge after core_rst_n rises was cleared by the still-active

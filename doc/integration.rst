@@ -92,10 +92,17 @@ the interface document's Resets section.
 Crossbar schedule
 -----------------
 
-The block takes a request in every cycle, with no back-pressure. To meet the repair bound, the
-crossbar keeps one cycle in 16 free of lookups and uses it for configuration operations, and the
-control plane does not keep a group row write or read-back pending for a long time while a link
-goes down. Results return in order, exactly 11 cycles after their requests.
+The block takes a request in every cycle, with no back-pressure. The crossbar keeps one cycle in
+16 free of lookups and uses it for configuration operations. Results return in order, exactly 11
+cycles after their requests.
+
+The repair bound of 28,426 cycles needs each group memory free of requests at least once in every
+16 cycles. Group row read-backs of one memory in every reserved slot, while lookups read the same
+memory in the other cycles, stop that memory's sweep for as long as they last, and the
+specification's 33,000-cycle limit is then missed (signoff/pending, repair_readback). When the
+lookups reach a group memory in all 15 other cycles, the bound holds only if no reserved slot
+carries a read-back of that memory, and each such read-back adds up to 16 cycles to the sweep.
+Group row writes are exempt by the specification.
 
 Software writes every table row with its parity bits set, and reads res_perr on lookups.
 A mass withdrawal of a leaf from a group is one group row write.

@@ -156,10 +156,18 @@ entries leave the FIFO only when all four sweeps have ended, so a core reset in 
 nothing: the batch restarts at row 0.
 
 A sweep step reads a row and, if it holds a batched leaf as a live member, writes it back in a
-later free cycle with those live bits cleared. It then reads the next row. With free cycles 16
-apart, a row costs at most two of them, and a sweep at most 512, which is 8,192 cycles. An event
-waits at most for the batch in progress and then for its own, which is 16,384 cycles plus at most
-16 cycles of crossing, against the specification's limit of 33,000.
+later free cycle with those live bits cleared. It then reads the next row. The step cannot use
+the free cycles 1 to 4 cycles after its read, or 1 cycle after its write-back, so with a free
+cycle at least once in every 16 a row takes at most 37 cycles and a sweep at most 256 x 37 = 9,472.
+A batch of one can leave seven events behind it, which then form two more batches, so an event
+can wait for three sweeps. It is done within 3 x 9,472 + 10 = 28,426 cycles of the later of its
+acceptance and the last release of core_rst_n (the interface document, Repair), against the specification's
+limit of 33,000.
+
+The bound misses that limit when one group memory is never free. Row read-backs of group memory k
+in every reserved slot, with lookups that read group memory k in the other 15 cycles, stop the
+sweep of memory k until that traffic ends. The specification exempts only pending configuration
+writes, so this is a miss, and it stands in signoff/pending as repair_readback.
 
 Parity of a group row is never recomputed by the block. When live bits are cleared by a sweep or
 by the write filter, the parity bit is inverted once for each bit cleared. A row with a soft error
@@ -447,8 +455,11 @@ Budgets
      - at least 933.4 lookups per 1,000 cycles
      - bench figure
    * - repair
-     - at most 33,000 cycles from an event's acceptance
-     - bench figure
+     - at most 33,000 cycles from an event's acceptance. Missed while row read-backs of one group
+       memory fill the reserved slot and lookups of that memory fill the other 15 cycles: the
+       event is not done 33,014 cycles after acceptance, with that sweep still at row 0, and is
+       done 8,192 cycles after the read-backs stop (run repair-readback-1)
+     - bench figure; own check repair_readback
 
 Revisions and RTL freeze
 ------------------------

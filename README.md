@@ -30,6 +30,14 @@ figures and causes, after six attempts at the tree for release 1.0 and the split
 for release 1.1. The SRAM lead that release 1.0 missed is met. B0 freezes A0's clock tree, so the
 same items hold for B0, whose port-register skew keeps only 0.8 ps of its 44.4 ps limit.
 
+Both revisions also miss the specification's repair limit in one case. A group memory's sweep
+uses only cycles that no request needs, so row read-backs of one group memory in every reserved
+slot, with lookups of that memory in the other 15 cycles, hold its sweep at row 0, and a link-down
+event is not done 33,014 cycles after its acceptance (`make repair-readback`, run
+repair-readback-1). Only pending configuration writes are exempt from the limit, so this stands in
+`signoff/pending` as repair_readback. Meeting it needs an RTL change and a new layout of both
+revisions.
+
 The RTL is frozen at commit 0b34845 (see the specification, Revisions and RTL freeze). Any later
 RTL change needs a reason from a report, a review or a failing test.
 
@@ -63,7 +71,7 @@ recovery-b0-1 of the same flow gave the same.
 | Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | 39,848 routed | signoff-a0-3, release-1.1 |
 | Latency | at most 12 cycles | 11 cycles on every result | the same | signoff-a0-3, release-1.1 |
 | Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | the same | signoff-a0-3, release-1.1 |
-| Repair | at most 33,000 cycles | 16,392 at most, 2,646 in the workload | the same | signoff-a0-3, release-1.1 |
+| Repair | at most 33,000 cycles | 28,426 at most by the interface's bound when every group memory is free once in 16 cycles; measured 16,392 at worst (test=starve) and 2,646 in the workload. **Missed** while row read-backs of one group memory fill the reserved slot and lookups of that memory fill the other 15 cycles: not done 33,014 cycles after acceptance, with that memory's sweep still at row 0 | the same | signoff-a0-3, release-1.1, repair-readback-1 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | the same | signoff-a0-3, release-1.1 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | the same | signoff-a0-3, release-1.1 |
 
@@ -96,7 +104,8 @@ This is what `.ci/run` calls on a clean checkout. It runs `signoff run signoff/c
 --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching
 with its checks, `signoff run --early` on the placed database, the four-state reset run, the
 testbench on a four-slot build of the RTL (`make bench-slots`), the scan shift through every chain,
-and the project's own floorplan, scan and constraint checks.
+and the project's own floorplan, scan and constraint checks. `make repair-readback` fails on the
+design, as a listed miss, so it runs in `make signoff` and by itself rather than in CI.
 
 ## Other targets
 
@@ -105,13 +114,14 @@ and the project's own floorplan, scan and constraint checks.
 | `make place`, `make report-place` | the flow through placement and scan stitching, and its timing, area and picture |
 | `make droute` | clock tree, repair, global and detailed routing (8 threads, about an hour to two and 30 GB) |
 | `make eco2`, `make eco3`, `make eco4` | the closing ECO on the extracted routed database: a repair round with an incremental reroute, threshold-voltage swaps with no reroute, then a slew round with an incremental reroute |
-| `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about five hours from an empty build folder, most of it in detailed routing and the two rerouting ECO rounds) |
+| `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about five hours from an empty build folder, most of it in detailed routing and the two rerouting ECO rounds). It exits non-zero when a part fails other than by own checks that `signoff/pending` lists, or when the command gives neither SIGNOFF PASS nor OPEN |
 | `make b0`, `make b0-equiv`, `make b0-signoff` | B0's ECO rounds on a copy of A0's final database, sign-off's equivalence, freeze, placement, slack and touched share on each round (`make b0-equiv-case` runs it on a damaged round), and B0's whole sign-off |
 | `make views`, `make views-b0` | each revision's GDS, routed database, abstract LEF, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode |
 | `make integration-load`, `make integration-load-b0` | each revision's LEF and Liberty loaded as a macro in an empty top, its ports timed against their budgets |
 | `make channel-usage` | the routed wires across each channel's mouth, from which the channel widths are set |
 | `make feed-points` | the supply feed points of the sign-off configurations' power table |
 | `make scan-shift`, `make xcheck` | the scan shift and the four-state reset run |
+| `make repair-readback` | the repair time with row read-backs of group memory 12 in the reserved slot, which misses the limit, and with status reads there, which meets it (about 15 s) |
 
 `make signoff` finishes from the slew round's database. `FINISH_FROM=droute`, `eco2` or `eco3`
 finishes from an earlier one, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
