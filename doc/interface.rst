@@ -47,6 +47,7 @@ Ports
      - 14
      - core_clk
      - Bridge domain of a lookup, or the target of a row operation (see `Row operations`_).
+       Ignored by a status read.
    * - req_mac
      - in
      - 48
@@ -56,7 +57,8 @@ Ports
      - in
      - 296
      - core_clk
-     - Inner flow fields of a lookup, or the row data of a write in bits 255:0.
+     - Inner flow fields of a lookup, or the row data of a write in bits 255:0. Ignored by
+       read-backs and status reads.
    * - req_tag
      - in
      - 16
@@ -117,7 +119,8 @@ Ports
      - 1
      - evt_clk
      - The event FIFO has room. An event is taken at a rising edge of evt_clk where evt_valid and
-       evt_ready are both high.
+       evt_ready are both high. When a batch frees entries of a full FIFO, evt_ready rises at
+       edge 3 or 4 of evt_clk after the core_clk edge that follows the batch's end.
    * - test_mode
      - in
      - 1
@@ -149,7 +152,9 @@ edge n+10, so the requester samples it at edge n+11. The latency is exactly 11 c
 operation, and results never overtake each other.
 
 Requests may come in every cycle, configuration operations too, and back to back. The repair
-bound below assumes the crossbar's schedule, in which one cycle in 16 carries no lookup.
+bound in `Repair`_ assumes that each group memory is free of requests at least once in every
+16 cycles, which the crossbar's schedule of one cycle in 16 without a lookup gives unless that
+cycle carries a read-back of the same group memory.
 
 Lookup
 ------
@@ -338,8 +343,8 @@ parity bits set. A write with bad parity is stored as given, so that parity hand
 Status read
 -----------
 
-A status read (req_op = 3) returns the status word in res_data, taken when the operation passes
-edge 10 of its pipeline. res_hit, res_dest and res_perr are 0.
+A status read (req_op = 3) returns the status word in res_data. A status read sampled at edge n
+shows the engine as it stands after edge n+8. res_hit, res_dest and res_perr are 0.
 
 .. list-table::
    :header-rows: 1
@@ -361,13 +366,14 @@ edge 10 of its pipeline. res_hit, res_dest and res_perr are 0.
    * - 63:32
      - row that the sweep of group memory k is working on, in bits [32+8k+7:32+8k]. It is the
        row read or about to be read, and keeps its value until that row's step has ended, its
-       write-back included
+       write-back included, and reads 0 once that sweep has ended
    * - 67:64
      - sweep of group memory k has ended, bit 64+k
    * - 79:68
      - 0
    * - 127:80
-     - leafs of the active batch, batch entry j in bits [80+12j+11:80+12j]
+     - leafs of the active batch, batch entry j in bits [80+12j+11:80+12j]; entries at and above
+       the batch size read 0
    * - 135:128
      - SLOTS
    * - 255:136
@@ -400,26 +406,35 @@ batch size.
 
 Group row write filter. While a batch is active, a group row write has the batch's leafs cleared
 from its live mask on its way to the memory, with the parity bit inverted once for each live bit
-cleared. A write after the batch has ended is stored as written.
+cleared. A group row write sampled at edge n is filtered with the batch as it stands after edge
+n+5, so a write after the batch has ended is stored as written.
 
 A sweep holds a row from the cycle its read reaches the memory to the cycle its write-back
 reaches the memory. A row write to that row in between makes the sweep read the row again, so
 the sweep never overwrites a newer write.
 
-Bound. A sweep step uses one free cycle for its read and, when it clears a live bit, one more
-for its write-back. The read data returns two edges after the read and the clear mask is
-registered before the step decides, so a row takes at least 5 cycles, or 7 with a write-back.
-A sweep of a memory that is free in every cycle therefore ends within 256 x 7 = 1,792 cycles.
-When free cycles are at least 8 cycles apart, a sweep uses exactly one of them for each read and
-one for each write-back. With free cycles at most 16 cycles apart, a row therefore needs at most
-two of them, and a sweep at most 512 free cycles, which is 8,192 cycles when the memory is free only one cycle in 16.
+Bound. A group memory is free in a cycle in which no request accesses it at its access stage. A
+sweep step uses one free cycle for its read and, when it clears a live bit, one more for its
+write-back. The read data returns two edges after the read and the clear mask is registered
+before the step decides, so the step cannot use the free cycles 1 to 4 cycles after its read, and
+the next read cannot use the free cycle 1 cycle after a write-back. A row therefore takes at least
+5 cycles, or 7 with a write-back, and a sweep of a memory that is free in every cycle ends within
+256 x 7 = 1,792 cycles. When the memory is free at least once in every 16 cycles, a row takes at
+most 4 + 16 = 20 cycles, or 4 + 16 + 1 + 16 = 37 with a write-back. A sweep then ends within
+256 x 37 = 9,472 cycles of its batch's start, or 8,192 when the free cycles are exactly 16 apart.
 
-An event is accepted at a rising edge of evt_clk. At most 16 cycles later it is in the FIFO as
-seen by the core. It then waits at most for the batch in progress to end, and then for its own
-batch. An event therefore completes within
-16,400 core_clk cycles of its acceptance when the crossbar leaves at least one cycle in 16 free of
-group memory accesses and no group row write or read-back is pending. The specification's limit
-is 33,000 cycles.
+An event is accepted at a rising edge of evt_clk, and the core sees it after core_clk edge 3 or 4
+following the acceptance. The next batch is taken 2 cycles after the last sweep of a batch ends.
+A batch of fewer than four can leave seven events behind it, so an event can wait for the batch
+in progress, one more batch and its own. With every group memory free at least once in every
+16 cycles and no group row write, an event is therefore done, with its batch ended and counted in
+the status word, within 3 x 9,472 + 10 = 28,426 core_clk cycles of the later of its acceptance
+and the last rise of core_rst_n. The specification's limit is 33,000 cycles.
+
+A memory that a request accesses in every cycle is never free, and its sweep stops where it is.
+This happens when the reserved slot carries row read-backs of group memory k while lookups that
+read group memory k fill the other 15 cycles. The event is then done only once that traffic
+stops, and the specification's limit of 33,000 cycles is missed.
 
 Outcomes where requests meet
 ----------------------------
@@ -454,7 +469,7 @@ Outcomes where requests meet
    * - Parity errors
      - res_perr = 1 as listed under `Match and result`_. The result is otherwise unchanged.
    * - Status read during repair
-     - Reports the engine as it stands at edge 10 of the status read.
+     - A status read sampled at edge n reports the engine as it stands after edge n+8.
 
 Resets
 ------
@@ -473,10 +488,11 @@ resolve late. The earliest and the latest edge are therefore both given.
 Core reset
 ~~~~~~~~~~
 
-* The core logic enters reset at edge 3 or 4 of core_clk after core_rst_n falls. Results of
-  requests taken earlier may still leave at edges 1 and 2. Such results are correct and in
-  order. Every other request in flight is dropped without a result, and res_valid stays 0 from
-  edge 3 or 4 on. A request presented after core_rst_n falls may get no result.
+* The core logic enters reset at edge 3 or 4 of core_clk after core_rst_n falls. Results due at
+  edges 1 and 2 leave, correct and in order, and one due at edge 3 may leave. Every other request
+  in flight is dropped without a result, and res_valid stays 0 from edge 3 or 4 on. No request
+  presented between the fall and the rise of core_rst_n gets a result. A write whose result is
+  dropped may or may not have reached its row.
 * The internal reset ends after edge 4 or 5 of core_clk after core_rst_n rises. A request
   presented at edge 6 or later is taken. Requests at edges 1 to 4 are ignored. A request must not
   be presented at edge 5, where it may or may not be taken.
@@ -489,7 +505,7 @@ Event reset
 ~~~~~~~~~~~
 
 * evt_ready falls at edge 3 or 4 of evt_clk after evt_rst_n falls. An event accepted after the
-  fall may be lost with the rest of the FIFO.
+  fall may be lost with the rest of the FIFO, or swept in a marked batch.
 * The FIFO is emptied on both sides. Its core side follows the core's own synchronized copy of the
   event reset, 3 or 4 core_clk edges after the fall.
 * A batch already taken completes its sweeps. Its entries are gone from the FIFO, so it is marked
@@ -499,7 +515,9 @@ Event reset
   accepted at edge 6 or 7, and never earlier, since acceptance needs evt_ready.
 * Requests and results are not affected.
 
-Both resets together clear the batch as well. This is the power-up case.
+The batch is cleared as well when core_rst_n and evt_rst_n are low at the same time, as at
+power-up. It may be cleared when one of them falls less than 3 core_clk cycles after the other
+rises.
 
 Test
 ----
