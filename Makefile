@@ -211,6 +211,15 @@ views-timing:
 views-timing-b0:
 	$(call views_timing,$(B0_BUILD))
 
+# The flat timing script on a two-flop netlist at a 20 ps clock, which must fail
+.PHONY: views-timing-case
+views-timing-case:
+	@mkdir -p $(LOGS)
+	@TIMING_VIEWS=tests/cases/views_timing FLOW_CORNERS=ss BUILD_DIR=$(BUILD) $(OPENROAD) scripts/views_timing.tcl \
+		> $(LOGS)/views_timing_case.log 2>&1; code=$$?; \
+	grep "^views timing\|^Error" $(LOGS)/views_timing_case.log; echo "views timing case: exit $$code"; \
+	[ $$code -ne 0 ] && grep -q "^views timing ss setup .*FAIL" $(LOGS)/views_timing_case.log
+
 # Integration load test
 # $(call integration_load,build folder,revision,core_clk period): the views in an empty top, one corner
 # a session. Views older than the final database fail, since they would test another layout.
@@ -256,7 +265,7 @@ signoff: finish views
 		$(MAKE) --no-print-directory $$part > $(LOGS)/$$part.log 2>&1; code=$$?; \
 		cat $(LOGS)/$$part.log | tee -a $(LOGS)/signoff_parts.log; \
 		[ $$code -eq 0 ] && continue; \
-		checks=$$(sed -n 's/^check \([a-z_]*\).*FAIL.*/\1/p' $(LOGS)/$$part.log); \
+		checks=$$(sed -n 's/^check \([a-z_]*\).*FAIL.*/\1/p' $(LOGS)/$$part.log | sort -u); \
 		verdict=open; \
 		[ -n "$$checks" ] || verdict=failed; \
 		! grep -q "^Error\|^ERROR\|^\[ERROR" $(LOGS)/$$part.log || verdict=failed; \

@@ -21,10 +21,18 @@ read_spef $views/cordoba_fdb_$corner.spef
 set ::sdc_file $views/cordoba_fdb_func.sdc
 read_constraints
 
+set failed 0
 foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         error "no $check path"
     }
-    puts [format "views timing %s %s %+.1f ps" $corner $check [get_property [lindex $paths 0] slack]]
+    set slack [get_property [lindex $paths 0] slack]
+    set verdict ""
+    if {$slack < 0} {
+        set verdict ", FAIL"
+        set failed 1
+    }
+    puts [format "views timing %s %s %+.1f ps%s" $corner $check $slack $verdict]
 }
+exit $failed
