@@ -421,12 +421,13 @@ the next read cannot use the free cycle 1 cycle after a write-back. A row theref
 5 cycles, or 7 with a write-back, and a sweep of a memory that is free in every cycle ends within
 256 x 7 = 1,792 cycles. When the memory is free at least once in every 16 cycles, a row takes at
 most 4 + 16 = 20 cycles, or 4 + 16 + 1 + 16 = 37 with a write-back. A sweep then ends within
-256 x 37 = 9,472 cycles of its batch's start, or 8,192 when the free cycles are exactly 16 apart.
+256 x 37 = 9,472 cycles of its batch's start, or in about 8,192 when the free cycles are exactly
+16 apart.
 
 An event is accepted at a rising edge of evt_clk, and the core sees it after core_clk edge 3 or 4
 following the acceptance. The next batch is taken 2 cycles after the last sweep of a batch ends.
-A batch of fewer than four can leave seven events behind it, so an event can wait for the batch
-in progress, one more batch and its own. With every group memory free at least once in every
+A batch of one can leave seven events behind it, which form two more batches, so an event can
+wait for the batch in progress, one more batch and its own. With every group memory free at least once in every
 16 cycles and no group row write, an event is therefore done, with its batch ended and counted in
 the status word, within 3 x 9,472 + 10 = 28,426 core_clk cycles of the later of its acceptance
 and the last rise of core_rst_n. The specification's limit is 33,000 cycles.

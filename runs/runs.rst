@@ -467,3 +467,26 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 router; deck nothing judged in 168 of 840 windows
      - cells 6,413.1, 52.7%
      - release.rst
+   * - repair-readback-1
+     - 7c06641
+     - RTL in Verilator: with row read-backs of group memory 12 in the reserved slot the event is not
+       done 33,014 cycles after acceptance (sweep at row 0), a miss; with status reads there, 8,182
+       cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - repair_readback.rst
+   * - signoff-exit-1
+     - b69edc6, 7c06641
+     - ``make -o finish -o views signoff`` on an empty build folder: exit 0 with five parts failed
+       before the change, exit 2 after it
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_exit.rst

@@ -117,6 +117,7 @@ design, as a listed miss, so it runs in `make signoff` and by itself rather than
 | `make signoff` | A0 from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks of the final design (about five hours from an empty build folder, most of it in detailed routing and the two rerouting ECO rounds). It exits non-zero when a part fails other than by own checks that `signoff/pending` lists, or when the command gives neither SIGNOFF PASS nor OPEN |
 | `make b0`, `make b0-equiv`, `make b0-signoff` | B0's ECO rounds on a copy of A0's final database, sign-off's equivalence, freeze, placement, slack and touched share on each round (`make b0-equiv-case` runs it on a damaged round), and B0's whole sign-off |
 | `make views`, `make views-b0` | each revision's GDS, routed database, abstract LEF, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode |
+| `make views-timing`, `make views-timing-case` | flat timing of each corner from A0's views alone, failing on a negative slack, and the same script on a two-flop case that must fail |
 | `make integration-load`, `make integration-load-b0` | each revision's LEF and Liberty loaded as a macro in an empty top, its ports timed against their budgets |
 | `make channel-usage` | the routed wires across each channel's mouth, from which the channel widths are set |
 | `make feed-points` | the supply feed points of the sign-off configurations' power table |
