@@ -30,10 +30,9 @@ module repair_readback_tb;
   localparam logic [2:0] KIND_STATUS = 3'd4;
 
   // Table contents
-  localparam int          KEYS = 8;
+  localparam int          KEYS = 512;
   localparam logic [13:0] KEY_BD = 14'h0240;
   localparam logic [47:0] KEY_MAC = 48'h0200_5e10_0000;
-  localparam int          GROUP_STRIDE = 37;
   localparam logic [11:0] DOWN_LEAF = 12'h0a5;
   localparam logic [11:0] MEMBER_BASE = 12'h100;
   localparam int          SWEPT_MEMORY = 12;
@@ -172,9 +171,6 @@ module repair_readback_tb;
     return {1'b1, ^{1'b1, key_bd(key), key_mac(key)}, key_bd(key), key_mac(key)};
   endfunction
 
-  function automatic logic [7:0] group_of(input int row, input int slot);
-    return 8'((row + GROUP_STRIDE * slot) % 256);
-  endfunction
 
   function automatic logic [11:0] member(input int row, input int index);
     return index == 0 ? DOWN_LEAF : MEMBER_BASE + 12'(8 * row + index);
@@ -199,25 +195,48 @@ module repair_readback_tb;
     return data;
   endfunction
 
-  function automatic logic [127:0] result_row(input int row);
-    logic [127:0] data;
-    logic [14:0]  entry;
-    data = '0;
-    for (int slot = 0; slot < KEYS; slot++) begin
-      entry = {1'b1, 2'b00, 4'b0000, group_of(row, slot)};
-      data[16*slot +: 16] = {^entry, entry};
+  // Way 0 only, each key in its h0 bucket, key k pointing at group k mod 256 of memory 12
+  logic [255:0] key_rows [4][256];
+  logic [127:0] result_rows [2][256];
+  int           key_number [KEYS];
+
+  function automatic void place_keys();
+    int          fill [512];
+    int          candidate;
+    int          placed;
+    int          slot;
+    logic [8:0]  home;
+    logic [14:0] entry;
+    foreach (fill[index])
+      fill[index] = 0;
+    foreach (key_rows[memory, row])
+      key_rows[memory][row] = '0;
+    foreach (result_rows[memory, row])
+      result_rows[memory][row] = '0;
+    candidate = 0;
+    placed = 0;
+    while (placed < KEYS) begin
+      home = bucket(key_bd(candidate), key_mac(candidate));
+      if (fill[home] < 8) begin
+        slot = fill[home];
+        fill[home]++;
+        key_rows[2 * home[8] + slot / 4][home[7:0]][64*(slot % 4) +: 64] = key_entry(candidate);
+        entry = {1'b1, 2'b00, 12'(placed % 256)};
+        result_rows[home[8]][home[7:0]][16*slot +: 16] = {^entry, entry};
+        key_number[placed] = candidate;
+        placed++;
+      end
+      candidate++;
     end
-    return data;
   endfunction
 
   function automatic logic [255:0] memory_row(input int memory, input int row);
     logic [255:0] data;
     data = '0;
     if (memory < 4)
-      for (int index = 0; index < 4; index++)
-        data[64*index +: 64] = key_entry(4 * (memory % 2) + index);
+      data = key_rows[memory][row];
     else if (memory == 8 || memory == 9)
-      data[127:0] = result_row(row);
+      data[127:0] = result_rows[memory - 8][row];
     else if (memory >= 12)
       data[127:0] = group_row(row);
     return data;
@@ -271,15 +290,15 @@ module repair_readback_tb;
   endfunction
 
   function automatic void lookup();
+    int           index;
     int           key;
     logic [295:0] flow;
-    logic [8:0]   way0_bucket;
-    key = $urandom_range(KEYS - 1);
+    index = $urandom_range(KEYS - 1);
+    key = key_number[index];
     flow = '0;
     for (int word = 0; word < 10; word++)
       flow = {flow[263:0], 32'($urandom)};
-    way0_bucket = bucket(key_bd(key), key_mac(key));
-    present(OP_LOOKUP, key_bd(key), key_mac(key), flow, KIND_LOOKUP, group_of(way0_bucket[7:0], key));
+    present(OP_LOOKUP, key_bd(key), key_mac(key), flow, KIND_LOOKUP, 8'(index % 256));
   endfunction
 
   // Event state
@@ -423,6 +442,7 @@ module repair_readback_tb;
       report({"no +mode=readback or +mode=status, got '", mode, "'"});
     if (!crc_self_check())
       report("CRC-32C of \"123456789\" is not e3069283");
+    place_keys();
 
     // Both resets low together, clocks running
     fork
@@ -453,8 +473,6 @@ module repair_readback_tb;
       idle();
     end
 
-    // The 8 keys stored in every bucket stand in for a larger key set: only the group memory that
-    // each lookup reads matters to the sweep.
     for (step = 0; errors == 0; step++) begin
       @(negedge core_clk);
       idle();
