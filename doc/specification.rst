@@ -458,7 +458,7 @@ Budgets
      - at most 33,000 cycles from an event's acceptance. Missed while row read-backs of one group
        memory fill the reserved slot and lookups of that memory fill the other 15 cycles: the
        event is not done 33,014 cycles after acceptance, with that sweep still at row 0, and is
-       done 8,192 cycles after the read-backs stop (run repair-readback-1)
+       done 8,192 cycles after the read-backs stop (run repair-readback-2)
      - bench figure; own check repair_readback
 
 Revisions and RTL freeze

@@ -10,27 +10,28 @@ at all. Read-backs are not writes, so this is a miss against the specification.
 
 ``make repair-readback`` (scripts/repair_readback.sh, tests/repair_readback_tb.sv) shows it on
 the RTL in Verilator. Every row of the four group memories holds leaf 0x0a5 as member 0 among
-eight live members. Eight keys stored in every bucket of way 0 point at groups of memory 12, and
-lookups of them fill slots 0 to 14 of every 16 cycles. Slot 15 carries a row read-back of a random
+eight live members. 512 keys, each in its h0 bucket of way 0, have type-1 results that name the
+groups of memory 12, two keys a group, and lookups of them fill slots 0 to 14 of every 16 cycles. Slot 15 carries a row read-back of a random
 row of memory 12 (mode readback), or a status read (mode status). One link-down event for leaf
 0x0a5 is accepted after the traffic starts. In mode readback the first status read comes 33,000
 cycles after acceptance, and status reads then replace the read-backs. Each result is checked
 for its tag, its latency of 11 cycles and, for lookups, a member of the expected group.
 
-The lookups reach 8 of memory 12's 256 groups, since each key has one way-0 bucket. Which row a
-request reads does not matter to the sweep, so this does not change the figures, but it is a
-smaller case than 512 keys spread over all groups.
+Runs repair-readback-1 and repair-readback-2
+--------------------------------------------
 
-Run repair-readback-1
----------------------
+Run repair-readback-1 (commit 7c06641) had the same 8 keys in every bucket, so its lookups read
+only 8 groups of memory 12. Run repair-readback-2 (commit 034e41f) places 512 keys by h0 and
+reaches all 256 groups. Which row a request reads does not matter to the sweep, and both runs gave
+the same figures. Each ran on a fresh clone with an empty build folder, in 12 s.
 
-Commit 7c06641, fresh clone, empty build folder, 12 s::
+Run repair-readback-2::
 
-    repair_readback: event taken at core edge 4181; 38,805 lookups on 8 of 256 groups of memory 12, 2,065 read-backs, 522 status reads
+    repair_readback: event taken at core edge 4181; 38,805 lookups on 256 of 256 groups of memory 12, 2,065 read-backs, 522 status reads
     check repair_readback: FAIL, event not done 33,014 cycles after acceptance (batch active, memory 12 sweep at row 0, sweeps of memories 13, 14, 15 ended, 0 events swept); done 41,190 cycles after acceptance, 8,192 after the read-backs stop; limit 33,000
-    repair_status: event taken at core edge 4181; 7,860 lookups on 8 of 256 groups of memory 12, 0 read-backs, 524 status reads
+    repair_status: event taken at core edge 4181; 7,860 lookups on 256 of 256 groups of memory 12, 0 read-backs, 524 status reads
     check repair_status: PASS, done 8,182 cycles after acceptance; limit 33,000
-    make: *** [Makefile:292: repair-readback] Error 1
+    make: *** [Makefile:301: repair-readback] Error 1
 
 .. list-table::
    :header-rows: 1

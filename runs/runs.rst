@@ -467,8 +467,8 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 router; deck nothing judged in 168 of 840 windows
      - cells 6,413.1, 52.7%
      - release.rst
-   * - repair-readback-1
-     - 7c06641
+   * - repair-readback-1, repair-readback-2
+     - 7c06641, 034e41f
      - RTL in Verilator: with row read-backs of group memory 12 in the reserved slot the event is not
        done 33,014 cycles after acceptance (sweep at row 0), a miss; with status reads there, 8,182
        cycles

@@ -34,7 +34,7 @@ Both revisions also miss the specification's repair limit in one case. A group m
 uses only cycles that no request needs, so row read-backs of one group memory in every reserved
 slot, with lookups of that memory in the other 15 cycles, hold its sweep at row 0, and a link-down
 event is not done 33,014 cycles after its acceptance (`make repair-readback`, run
-repair-readback-1). Only pending configuration writes are exempt from the limit, so this stands in
+repair-readback-2). Only pending configuration writes are exempt from the limit, so this stands in
 `signoff/pending` as repair_readback. Meeting it needs an RTL change and a new layout of both
 revisions.
 
@@ -71,7 +71,7 @@ recovery-b0-1 of the same flow gave the same.
 | Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | 39,848 routed | signoff-a0-3, release-1.1 |
 | Latency | at most 12 cycles | 11 cycles on every result | the same | signoff-a0-3, release-1.1 |
 | Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | the same | signoff-a0-3, release-1.1 |
-| Repair | at most 33,000 cycles | 28,426 at most by the interface's bound when every group memory is free once in 16 cycles; measured 16,392 at worst (test=starve) and 2,646 in the workload. **Missed** while row read-backs of one group memory fill the reserved slot and lookups of that memory fill the other 15 cycles: not done 33,014 cycles after acceptance, with that memory's sweep still at row 0 | the same | signoff-a0-3, release-1.1, repair-readback-1 |
+| Repair | at most 33,000 cycles | 28,426 at most by the interface's bound when every group memory is free once in 16 cycles; measured 16,392 at worst (test=starve) and 2,646 in the workload. **Missed** while row read-backs of one group memory fill the reserved slot and lookups of that memory fill the other 15 cycles: not done 33,014 cycles after acceptance, with that memory's sweep still at row 0 | the same | signoff-a0-3, release-1.1, repair-readback-2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | the same | signoff-a0-3, release-1.1 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | the same | signoff-a0-3, release-1.1 |
 
