@@ -161,8 +161,8 @@ the free cycles 1 to 4 cycles after its read, or 1 cycle after its write-back, s
 cycle at least once in every 16 a row takes at most 37 cycles and a sweep at most 256 x 37 = 9,472.
 A batch of one can leave seven events behind it, which then form two more batches, so an event
 can wait for three sweeps. It is done within 3 x 9,472 + 10 = 28,426 cycles of the later of its
-acceptance and the last release of core_rst_n (the interface document, Repair), against the specification's
-limit of 33,000.
+acceptance and the last release of core_rst_n (the interface document, Repair), against the
+specification's limit of 33,000.
 
 The bound misses that limit when one group memory is never free. Row read-backs of group memory k
 in every reserved slot, with lookups that read group memory k in the other 15 cycles, stop the
