@@ -1,11 +1,11 @@
 #!/bin/bash
-# Link-down repair time in Verilator with group-memory read-backs in the reserved slot, and with status reads
+# Link-down repair time in Verilator with group-memory read-backs in all or some reserved slots, and with status reads
 # Usage: scripts/repair_readback.sh [-w WORK_FOLDER]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/sim/repair_readback
-modes=(readback status)
+modes=(readback readback2 readback3 readback4 status)
 
 while getopts "w:" option; do
     case $option in
@@ -59,16 +59,18 @@ make -s -C "$work/obj" -f Vrepair.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$work/
     || { tail -30 "$work/compile.log"; fail "build errors"; }
 echo "repair_readback: built in $((SECONDS - start)) s"
 
-# Each mode must print one PASS line of its own
+# Each mode must print one verdict line of its own
 failed=0
 for mode in "${modes[@]}"; do
+    check=repair_readback
+    [ "$mode" = status ] && check=repair_status
     log=$work/run_$mode.log
     mode_start=$SECONDS
     timeout 600 "$work/obj/repair_readback" +verilator+seed+1 +mode=$mode > "$log" 2>&1
     status=$?
-    grep "^repair_$mode: \|^check repair_bench: " "$log"
-    verdicts=$(grep -c "^check repair_$mode:" "$log")
-    verdict=$(grep -m 1 "^check repair_$mode:" "$log")
+    grep "^$check: \|^check repair_bench: " "$log"
+    verdicts=$(grep -c "^check $check:" "$log")
+    verdict=$(grep -m 1 "^check $check:" "$log")
     if [ $status -eq 124 ]; then
         verdict="check repair_bench: FAIL, mode $mode timed out after 600 s"
     elif grep -q "^check repair_bench: " "$log"; then
@@ -80,7 +82,7 @@ for mode in "${modes[@]}"; do
     fi
     echo "$verdict"
     echo "repair_readback: mode $mode ran in $((SECONDS - mode_start)) s"
-    echo "$verdict" | grep -q "^check repair_$mode: PASS" || failed=$((failed + 1))
+    echo "$verdict" | grep -q "^check $check: PASS" || failed=$((failed + 1))
 done
 echo "repair_readback: ${#modes[@]} modes, $failed failed, $((SECONDS - start)) s"
 [ $failed -eq 0 ]

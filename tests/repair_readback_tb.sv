@@ -1,4 +1,4 @@
-// Link-down repair time while the reserved slot carries group-memory read-backs or status reads
+// Link-down repair time while the reserved slot carries group-memory read-backs, status reads or both
 `timescale 1ns / 10fs
 
 module repair_readback_tb;
@@ -14,7 +14,8 @@ module repair_readback_tb;
   localparam int  EVENT_DELAY = 40;
   localparam int  ACCEPT_BOUND = 1000;
   localparam int  LIMIT = 33000;
-  localparam int  RUN_BOUND = 60000;
+  localparam int  RUN_BOUND = 80000;
+  localparam int  BURST_BOUND = 2000;
   localparam int  SETTLE_CYCLES = 160;
   localparam int  ERROR_PRINTS = 10;
 
@@ -35,7 +36,14 @@ module repair_readback_tb;
   localparam logic [47:0] KEY_MAC = 48'h0200_5e10_0000;
   localparam logic [11:0] DOWN_LEAF = 12'h0a5;
   localparam logic [11:0] MEMBER_BASE = 12'h100;
+  localparam logic [11:0] PARTIAL_LEAF_BASE = 12'h0c0;
+  localparam int          PARTIAL_EVENTS = 8;
   localparam int          SWEPT_MEMORY = 12;
+
+  // In the partial modes read-backs take some reserved slots, every group row holds leafs 0c0 to 0c7,
+  // and eight events take them down
+  bit partial = 1'b0;
+  int events = 1;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -173,7 +181,17 @@ module repair_readback_tb;
 
 
   function automatic logic [11:0] member(input int row, input int index);
+    if (partial)
+      return PARTIAL_LEAF_BASE + 12'((index + row) % 8);
     return index == 0 ? DOWN_LEAF : MEMBER_BASE + 12'(8 * row + index);
+  endfunction
+
+  function automatic int member_count(input int row);
+    return partial ? 1 + row % 8 : 8;
+  endfunction
+
+  function automatic logic [11:0] event_leaf(input int index);
+    return partial ? PARTIAL_LEAF_BASE + 12'(index) : DOWN_LEAF;
   endfunction
 
   function automatic logic [127:0] group_row(input int row);
@@ -182,7 +200,7 @@ module repair_readback_tb;
     for (int index = 0; index < 8; index++)
       data[12*index +: 12] = member(row, index);
     data[103:96] = 8'hff;
-    data[107:104] = 4'd8;
+    data[107:104] = 4'(member_count(row));
     data[127] = ^data[126:0];
     return data;
   endfunction
@@ -193,6 +211,20 @@ module repair_readback_tb;
     data[96] = 1'b0;
     data[127] = ~data[127];
     return data;
+  endfunction
+
+  // A row read back in a partial mode: live bits cleared only for taken leafs, parity kept even
+  function automatic bit swept_part(input int row, input logic [255:0] data);
+    logic [127:0] written;
+    written = group_row(row);
+    if (data[255:128] !== '0 || data[95:0] !== written[95:0] || data[126:104] !== written[126:104])
+      return 1'b0;
+    if (^data[127:0] !== 1'b0)
+      return 1'b0;
+    for (int index = 0; index < 8; index++)
+      if (data[96 + index] !== 1'b1 && !event_taken[member(row, index) - PARTIAL_LEAF_BASE])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   // Way 0 only, each key in its h0 bucket, key k pointing at group k mod 256 of memory 12
@@ -301,11 +333,20 @@ module repair_readback_tb;
     present(OP_LOOKUP, key_bd(key), key_mac(key), flow, KIND_LOOKUP, 8'(index % 256));
   endfunction
 
-  // Event state
+  // Event state, event 0 first
   bit     accepted = 1'b0;
   int     accept_cycle = 0;
   bit     done = 1'b0;
   int     done_edge = 0;
+  int     events_taken = 0;
+  bit     event_taken [PARTIAL_EVENTS];
+  int     taken_edge [PARTIAL_EVENTS];
+  bit     event_done [PARTIAL_EVENTS];
+  int     event_done_edge [PARTIAL_EVENTS];
+  bit     burst_wanted = 1'b0;
+  bit     burst_started = 1'b0;
+  int     batch_sizes [$];
+  int     batch_base = -1;
   bit     limit_status_seen = 1'b0;
   int     limit_status_edge = 0;
   logic [255:0] limit_status = '0;
@@ -316,22 +357,29 @@ module repair_readback_tb;
   int     late_leaf = 0;
   bit     group_reached [256];
 
-  // Leaf down on evt_clk, held until taken
-  task automatic send_event(input logic [11:0] leaf);
+  // Leafs down on evt_clk back to back, each held until taken
+  task automatic send_events(input int first, input int last);
     bit ready;
     @(negedge evt_clk);
-    evt_valid = 1'b1;
-    evt_leaf = leaf;
-    forever begin
-      ready = evt_ready === 1'b1;
-      @(posedge evt_clk);
-      if (ready)
-        break;
+    for (int index = first; index <= last; index++) begin
+      evt_valid = 1'b1;
+      evt_leaf = event_leaf(index);
+      forever begin
+        ready = evt_ready === 1'b1;
+        @(posedge evt_clk);
+        if (ready)
+          break;
+        @(negedge evt_clk);
+      end
+      taken_edge[index] = cycle;
+      event_taken[index] = 1'b1;
+      events_taken = index + 1;
+      if (index == 0) begin
+        accept_cycle = cycle;
+        accepted = 1'b1;
+      end
       @(negedge evt_clk);
     end
-    accept_cycle = cycle;
-    accepted = 1'b1;
-    @(negedge evt_clk);
     evt_valid = 1'b0;
     evt_leaf = '0;
   endtask
@@ -352,6 +400,7 @@ module repair_readback_tb;
   function automatic void check_result(input pending_t entry);
     string where;
     bit    is_member;
+    bit    all_taken;
     where = $sformatf("request %h sampled at edge %0d", entry.tag, entry.sample_edge);
     if (res_valid !== 1'b1) begin
       report({where, ": no result at edge ", $sformatf("%0d", cycle + 1)});
@@ -369,19 +418,33 @@ module repair_readback_tb;
         lookups++;
         group_reached[entry.row] = 1'b1;
         is_member = 1'b0;
-        for (int index = 0; index < 8; index++)
+        all_taken = 1'b1;
+        for (int index = 0; index < member_count(entry.row); index++) begin
           if (res_dest === member(entry.row, index))
             is_member = 1'b1;
-        if (res_hit !== 1'b1 || !is_member || res_data !== '0)
+          if (!partial || !event_taken[member(entry.row, index) - PARTIAL_LEAF_BASE])
+            all_taken = 1'b0;
+        end
+        if (res_hit === 1'b0 && all_taken && res_dest === '0 && res_data === '0)
+          ;
+        else if (res_hit !== 1'b1 || !is_member || res_data !== '0)
           report($sformatf("%s: hit %b dest %h, expected a member of group %0d", where, res_hit,
                            res_dest, entry.row));
-        if (done && entry.sample_edge > done_edge + LATENCY - 1 && res_dest === DOWN_LEAF)
+        if (!partial && done && entry.sample_edge > done_edge + LATENCY - 1 && res_dest === DOWN_LEAF)
           late_leaf++;
+        for (int index = 0; partial && index < events; index++)
+          if (event_done[index] && entry.sample_edge > event_done_edge[index] + LATENCY - 1 &&
+              res_hit === 1'b1 && res_dest === event_leaf(index))
+            late_leaf++;
       end
       KIND_READ: begin
         reads++;
-        if ({res_hit, res_dest} !== '0 ||
-            (res_data !== {128'b0, group_row(entry.row)} && res_data !== {128'b0, swept_row(entry.row)}))
+        if (partial) begin
+          if ({res_hit, res_dest} !== '0 || !swept_part(entry.row, res_data))
+            report($sformatf("%s: read-back of row %0d gave %h", where, entry.row, res_data[127:0]));
+        end
+        else if ({res_hit, res_dest} !== '0 ||
+                 (res_data !== {128'b0, group_row(entry.row)} && res_data !== {128'b0, swept_row(entry.row)}))
           report($sformatf("%s: read-back of row %0d gave %h", where, entry.row, res_data[127:0]));
       end
       KIND_IDLE_STATUS:
@@ -392,18 +455,29 @@ module repair_readback_tb;
         if ({res_hit, res_dest} !== '0 || res_data[255:136] !== '0 || res_data[135:128] !== 8'd8 ||
             res_data[79:68] !== '0 || res_data[31:25] !== '0)
           report($sformatf("%s: status word %h", where, res_data));
-        if (res_data[15:0] > 16'd1)
-          report($sformatf("%s: %0d events swept, one was sent", where, res_data[15:0]));
+        if (res_data[15:0] > 16'(events_taken))
+          report($sformatf("%s: %0d events swept, %0d were taken", where, res_data[15:0], events_taken));
         last_status = res_data;
         if (accepted && !limit_status_seen && entry.sample_edge - accept_cycle >= LIMIT) begin
           limit_status_seen = 1'b1;
           limit_status_edge = entry.sample_edge;
           limit_status = res_data;
         end
-        if (!done && res_data[15:0] == 16'd1) begin
+        for (int index = 0; index < events; index++)
+          if (!event_done[index] && res_data[15:0] > 16'(index)) begin
+            event_done[index] = 1'b1;
+            event_done_edge[index] = entry.sample_edge;
+          end
+        if (!done && event_done[events - 1]) begin
           done = 1'b1;
           done_edge = entry.sample_edge;
         end
+        if (res_data[23] && int'(res_data[15:0]) != batch_base) begin
+          batch_base = res_data[15:0];
+          batch_sizes.push_back(res_data[22:20]);
+        end
+        if (partial && accepted && res_data[23] && res_data[22:20] == 3'd1 && res_data[15:0] == '0)
+          burst_wanted = 1'b1;
       end
       default:
         report({where, ": unknown request kind"});
@@ -426,20 +500,32 @@ module repair_readback_tb;
   // Stimulus
   string mode;
   bit    readback_mode;
+  int    share = 0;
   int    release_cycle;
   int    step;
   int    since;
   int    reached;
+  int    worst;
+  int    worst_event;
   string verdict;
+  string batches;
 
   initial begin
     if (!$value$plusargs("mode=%s", mode))
       mode = "";
     readback_mode = mode == "readback";
+    if (mode == "readback2")
+      share = 2;
+    else if (mode == "readback3")
+      share = 3;
+    else if (mode == "readback4")
+      share = 4;
+    partial = share > 0;
+    events = partial ? PARTIAL_EVENTS : 1;
     if (mode == "status")
       check_name = "repair_status";
-    else if (!readback_mode)
-      report({"no +mode=readback or +mode=status, got '", mode, "'"});
+    else if (!readback_mode && !partial)
+      report({"no +mode=readback, readback2, readback3, readback4 or status, got '", mode, "'"});
     if (!crc_self_check())
       report("CRC-32C of \"123456789\" is not e3069283");
     place_keys();
@@ -479,18 +565,34 @@ module repair_readback_tb;
       since = cycle + 1 - accept_cycle;
       if (done && cycle + 1 > done_edge + SETTLE_CYCLES)
         break;
-      if (accepted && since > RUN_BOUND)
+      if (accepted && cycle + 1 - taken_edge[events_taken - 1] > RUN_BOUND)
         break;
       if (!accepted && step > EVENT_DELAY + ACCEPT_BOUND) begin
         report($sformatf("event not taken %0d cycles after it was presented", ACCEPT_BOUND));
         break;
       end
+      if (partial && accepted && !burst_started && since > BURST_BOUND) begin
+        report($sformatf("no status read showed the first event's batch of one in %0d cycles", BURST_BOUND));
+        break;
+      end
       if (step == EVENT_DELAY)
         fork
-          send_event(DOWN_LEAF);
+          send_events(0, 0);
         join_none
+      if (burst_wanted && !burst_started) begin
+        burst_started = 1'b1;
+        fork
+          send_events(1, events - 1);
+        join_none
+      end
       if (step % SCHEDULE != SCHEDULE - 1)
         lookup();
+      else if (partial) begin
+        if ((step / SCHEDULE) % share == share - 1)
+          read_row($urandom_range(255));
+        else
+          status_read(KIND_STATUS);
+      end
       else if (!readback_mode || (accepted && since >= LIMIT))
         status_read(KIND_STATUS);
       else
@@ -506,22 +608,62 @@ module repair_readback_tb;
     reached = 0;
     for (int row = 0; row < 256; row++)
       reached += group_reached[row];
-    $display("%s: %s; %s lookups on %0d of 256 groups of memory 12, %s read-backs, %s status reads", check_name,
-             accepted ? $sformatf("event taken at core edge %0d", accept_cycle) : "event not taken",
-             grouped(lookups), reached, grouped(reads), grouped(status_reads));
+    if (partial)
+      $display("%s: mode %s, read-backs of memory 12 in 1 of %0d reserved slots; %s lookups on %0d of 256 groups of memory 12, %s read-backs, %s status reads",
+               check_name, mode, share, grouped(lookups), reached, grouped(reads), grouped(status_reads));
+    else
+      $display("%s: %s; %s lookups on %0d of 256 groups of memory 12, %s read-backs, %s status reads", check_name,
+               accepted ? $sformatf("event taken at core edge %0d", accept_cycle) : "event not taken",
+               grouped(lookups), reached, grouped(reads), grouped(status_reads));
+    batches = "";
+    foreach (batch_sizes[index])
+      batches = {batches, index == 0 ? "" : ", ", $sformatf("%0d", batch_sizes[index])};
+    worst = 0;
+    worst_event = -1;
+    for (int index = 0; partial && index < events; index++) begin
+      if (!event_taken[index])
+        $display("%s: leaf %h not taken", check_name, event_leaf(index));
+      else if (!event_done[index])
+        $display("%s: leaf %h taken at core edge %0d, not done at edge %0d", check_name, event_leaf(index),
+                 taken_edge[index], cycle);
+      else
+        $display("%s: leaf %h taken at core edge %0d, done at edge %0d, %s cycles", check_name,
+                 event_leaf(index), taken_edge[index], event_done_edge[index],
+                 grouped(event_done_edge[index] - taken_edge[index]));
+      if (event_taken[index] && event_done[index] && event_done_edge[index] - taken_edge[index] > worst) begin
+        worst = event_done_edge[index] - taken_edge[index];
+        worst_event = index;
+      end
+    end
 
     // Verdict. Faults other than the repair time go under a key of their own, which is never pending.
-    if (errors > 0 || late_leaf > 0 || (readback_mode && !limit_status_seen)) begin
+    if (errors > 0 || late_leaf > 0 || (readback_mode && !limit_status_seen) ||
+        (partial && events_taken != events)) begin
       if (errors > 0)
         verdict = $sformatf("bench error: %s (%0d in all)", first_error, errors);
+      else if (late_leaf > 0 && partial)
+        verdict = $sformatf("a leaf still chosen by %0d lookups after its event was done", late_leaf);
       else if (late_leaf > 0)
         verdict = $sformatf("leaf %h still chosen by %0d lookups after the event was done", DOWN_LEAF, late_leaf);
+      else if (partial)
+        verdict = $sformatf("bench error: %0d of %0d events taken", events_taken, events);
       else
         verdict = "bench error: no status read after the limit";
       $display("check repair_bench: FAIL, mode %s: %s", mode, verdict);
     end
     else begin
-      if (readback_mode && limit_status[15:0] == 16'd0) begin
+      if (partial) begin
+        verdict = $sformatf("read-backs of memory 12 in 1 of %0d reserved slots, batches of %s: ", share, batches);
+        if (!done)
+          verdict = {"FAIL, ", verdict, $sformatf("the event for leaf %h not done %s cycles after acceptance, when the run stopped",
+                                                  event_leaf(events - 1), grouped(cycle - taken_edge[events - 1]))};
+        else
+          verdict = {worst <= LIMIT ? "PASS, " : "FAIL, ", verdict,
+                     $sformatf("the event for leaf %h done %s cycles after acceptance, the longest of %0d",
+                               event_leaf(worst_event), grouped(worst), events)};
+        verdict = {verdict, "; limit 33,000"};
+      end
+      else if (readback_mode && limit_status[15:0] == 16'd0) begin
         verdict = $sformatf("FAIL, event not done %s cycles after acceptance (%s); ",
                             grouped(limit_status_edge - accept_cycle), engine_state(limit_status));
         if (done)
