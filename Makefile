@@ -295,7 +295,7 @@ signoff-clock:
 		echo "$$corner:"; grep -A3 "^check\|rror" $(LOGS)/check_clock_$$corner.log; \
 	done; exit $$status
 
-# The repair bound while read-backs of one group memory fill the reserved slot, a listed miss
+# The repair limit under row read-backs of one group memory, a listed miss
 .PHONY: repair-readback
 signoff-repair repair-readback:
 	scripts/repair_readback.sh

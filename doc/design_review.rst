@@ -30,11 +30,13 @@ the bench run (``test=NAME``) or the flow run that covers the finding.
      - high
      - Each group memory is swept on its own in every cycle in which no request accesses it.
        Key, result and status operations, misses and direct hits leave all four free. A group
-       row read-back still takes its memory, so read-backs of group memory k in every reserved
-       slot, with lookups of memory k in the other cycles, still stop that sweep. This part is not
-       fixed and stands in signoff/pending as repair_readback.
+       row read-back still takes its memory. With lookups of group memory k in the other cycles,
+       read-backs of memory k in more than about one reserved slot in four slow its sweep past
+       the limit, and read-backs in every slot stop it. This part is not fixed and stands in
+       signoff/pending as repair_readback.
      - test=starve (group memory 0 free only in the reserved slot, which carries status reads and
-       read-backs of other memories); ``make repair-readback``, which fails on the part not fixed
+       read-backs of other memories); ``make repair-readback`` (read-backs in every slot and in
+       one in 2, 3 or 4), which fails on the part not fixed
    * - R3
      - A core reset in mid-sweep restarted both FIFO pointers, so queued events were lost and a
        leaf stayed live in the rows not yet swept.

@@ -97,12 +97,13 @@ The block takes a request in every cycle, with no back-pressure. The crossbar ke
 cycles after their requests.
 
 The repair bound of 28,426 cycles needs each group memory free of requests at least once in every
-16 cycles. Group row read-backs of one memory in every reserved slot, while lookups read the same
-memory in the other cycles, stop that memory's sweep for as long as they last, and the
-specification's 33,000-cycle limit is then missed (signoff/pending, repair_readback). When the
-lookups reach a group memory in all 15 other cycles, the bound holds only if no reserved slot
-carries a read-back of that memory, and each such read-back adds up to 16 cycles to the sweep.
-Group row writes are exempt by the specification.
+16 cycles. A group row read-back takes a free cycle of the memory that it names. When lookups
+reach one group memory in all 15 other cycles, each read-back of that memory in a reserved slot
+adds 16 cycles to its sweep. The specification's 33,000-cycle limit is then missed once such
+read-backs take more than about one reserved slot in four, and read-backs in every slot stop the
+sweep for as long as they last (the interface document, Repair, and signoff/pending,
+repair_readback). Spreading group row read-backs over the four group memories keeps each of them
+at one slot in four or fewer. Group row writes are exempt by the specification.
 
 Software writes every table row with its parity bits set, and reads res_perr on lookups.
 A mass withdrawal of a leaf from a group is one group row write.

@@ -432,10 +432,17 @@ wait for the batch in progress, one more batch and its own. With every group mem
 the status word, within 3 x 9,472 + 10 = 28,426 core_clk cycles of the later of its acceptance
 and the last rise of core_rst_n. The specification's limit is 33,000 cycles.
 
-A memory that a request accesses in every cycle is never free, and its sweep stops where it is.
-This happens when the reserved slot carries row read-backs of group memory k while lookups that
-read group memory k fill the other 15 cycles. The event is then done only once that traffic
-stops, and the specification's limit of 33,000 cycles is missed.
+The bound holds only while every group memory is free at least once in every 16 cycles. A row
+read-back accesses the memory that it names, so read-backs take free cycles away from that
+memory's sweep. When lookups that read group memory k fill the 15 cycles between reserved slots,
+memory k is free only in the reserved slots that carry no read-back of it. A sweep in which every
+row changes needs 512 free cycles. With read-backs of memory k in a share f of the reserved
+slots, it takes about 8,192 / (1 - f) cycles, and an event that waits for three sweeps is done
+within about 3 x 8,192 / (1 - f) cycles. That exceeds the specification's limit of 33,000 cycles
+once f is above about 0.255, which is read-backs of one group memory in more than about one
+reserved slot in four. With read-backs in every reserved slot the memory is never free, its sweep
+stops where it is, and the event is done only once the read-backs stop. Row writes take free
+cycles in the same way, and the specification exempts them.
 
 Outcomes where requests meet
 ----------------------------

@@ -164,10 +164,14 @@ can wait for three sweeps. It is done within 3 x 9,472 + 10 = 28,426 cycles of t
 acceptance and the last release of core_rst_n (the interface document, Repair), against the
 specification's limit of 33,000.
 
-The bound misses that limit when one group memory is never free. Row read-backs of group memory k
-in every reserved slot, with lookups that read group memory k in the other 15 cycles, stop the
-sweep of memory k until that traffic ends. The specification exempts only pending configuration
-writes, so this is a miss, and it stands in signoff/pending as repair_readback.
+The bound needs every group memory free at least once in every 16 cycles, and a row read-back
+takes a free cycle of the memory that it names. With lookups that read group memory k in the 15
+cycles between reserved slots, and read-backs of memory k in a share f of the reserved slots, a
+sweep in which every row changes takes about 8,192 / (1 - f) cycles, and an event can wait for
+three of them. The limit is therefore missed once read-backs of one group memory take more than
+about one reserved slot in four, and without bound when they take every slot. The specification
+exempts only pending configuration writes, so this is a miss, and it stands in signoff/pending
+as repair_readback.
 
 Parity of a group row is never recomputed by the block. When live bits are cleared by a sweep or
 by the write filter, the parity bit is inverted once for each bit cleared. A row with a soft error
@@ -455,10 +459,12 @@ Budgets
      - at least 933.4 lookups per 1,000 cycles
      - bench figure
    * - repair
-     - at most 33,000 cycles from an event's acceptance. Missed while row read-backs of one group
-       memory fill the reserved slot and lookups of that memory fill the other 15 cycles: the
-       event is not done 33,014 cycles after acceptance, with that sweep still at row 0, and is
-       done 8,192 cycles after the read-backs stop (run repair-readback-2)
+     - at most 33,000 cycles from an event's acceptance. Missed whenever row read-backs of one
+       group memory leave it too few free cycles. With lookups of that memory in the other 15
+       cycles, the longest of eight events takes 32,729 cycles with read-backs in one reserved
+       slot in four, which meets the limit, 36,810 in one in three and 49,097 in one in two. With
+       read-backs in every slot an event is not done after 33,014 cycles and is done 8,192 cycles
+       after they stop (run repair-readback-3)
      - bench figure; own check repair_readback
 
 Revisions and RTL freeze

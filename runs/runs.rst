@@ -479,6 +479,18 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - repair_readback.rst
+   * - repair-readback-3
+     - bd32d80
+     - RTL in Verilator, eight events in batches of 1, 4 and 3: with read-backs of group memory 12
+       in 1 of 2, 3 or 4 reserved slots the longest event takes 49,097, 36,810 and 32,729 cycles,
+       so the first two miss; every slot and status-only modes as in repair-readback-2
+     -
+     -
+     -
+     -
+     -
+     -
+     - repair_readback.rst
    * - signoff-exit-1
      - b69edc6, 7c06641
      - ``make -o finish -o views signoff`` on an empty build folder: exit 0 with five parts failed

@@ -30,13 +30,15 @@ figures and causes, after six attempts at the tree for release 1.0 and the split
 for release 1.1. The SRAM lead that release 1.0 missed is met. B0 freezes A0's clock tree, so the
 same items hold for B0, whose port-register skew keeps only 0.8 ps of its 44.4 ps limit.
 
-Both revisions also miss the specification's repair limit in one case. A group memory's sweep
-uses only cycles that no request needs, so row read-backs of one group memory in every reserved
-slot, with lookups of that memory in the other 15 cycles, hold its sweep at row 0, and a link-down
-event is not done 33,014 cycles after its acceptance (`make repair-readback`, run
-repair-readback-2). Only pending configuration writes are exempt from the limit, so this stands in
-`signoff/pending` as repair_readback. Meeting it needs an RTL change and a new layout of both
-revisions.
+Both revisions also miss the specification's repair limit whenever row read-backs of one group
+memory leave that memory too few free cycles. A group memory's sweep uses only cycles that no
+request needs, and a read-back needs the memory that it names. With lookups of that memory in the
+other 15 cycles, the limit is missed once its read-backs take more than about one reserved slot
+in four. In `make repair-readback` (run repair-readback-3) the longest of eight link-down events
+takes 36,810 cycles with read-backs in one reserved slot in three and 49,097 in one in two, and
+with read-backs in every slot an event is still not done after 33,014 cycles. Only pending
+configuration writes are exempt from the limit, so this stands in `signoff/pending` as
+repair_readback. Meeting it needs an RTL change and a new layout of both revisions.
 
 The RTL is frozen at commit 0b34845 (see the specification, Revisions and RTL freeze). Any later
 RTL change needs a reason from a report, a review or a failing test.
@@ -71,7 +73,7 @@ recovery-b0-1 of the same flow gave the same.
 | Cells | 56,000 at most (twice the planned 28,000) | 27,681 logic cells synthesized (30,198 in all); 42,353 routed (taps and fill apart) | 39,848 routed | signoff-a0-3, release-1.1 |
 | Latency | at most 12 cycles | 11 cycles on every result | the same | signoff-a0-3, release-1.1 |
 | Throughput | at least 933.4 lookups per 1,000 cycles | 937.5 | the same | signoff-a0-3, release-1.1 |
-| Repair | at most 33,000 cycles | 28,426 at most by the interface's bound when every group memory is free once in 16 cycles; measured 16,392 at worst (test=starve) and 2,646 in the workload. **Missed** while row read-backs of one group memory fill the reserved slot and lookups of that memory fill the other 15 cycles: not done 33,014 cycles after acceptance, with that memory's sweep still at row 0 | the same | signoff-a0-3, release-1.1, repair-readback-2 |
+| Repair | at most 33,000 cycles | 28,426 at most by the interface's bound when every group memory is free once in 16 cycles; measured 16,392 at worst (test=starve) and 2,646 in the workload. **Missed** whenever row read-backs of one group memory leave it too few free cycles, which with lookups of that memory in the other 15 cycles means read-backs in more than about one reserved slot in four. Longest of eight events: 32,729 with read-backs in 1 of 4 reserved slots (met), 36,810 in 1 of 3, 49,097 in 1 of 2; in every slot an event is not done after 33,014 and is done 8,192 after the read-backs stop | the same | signoff-a0-3, release-1.1, repair-readback-3 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | the same | signoff-a0-3, release-1.1 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | the same | signoff-a0-3, release-1.1 |
 
@@ -122,7 +124,7 @@ design, as a listed miss, so it runs in `make signoff` and by itself rather than
 | `make channel-usage` | the routed wires across each channel's mouth, from which the channel widths are set |
 | `make feed-points` | the supply feed points of the sign-off configurations' power table |
 | `make scan-shift`, `make xcheck` | the scan shift and the four-state reset run |
-| `make repair-readback` | the repair time with row read-backs of group memory 12 in the reserved slot, which misses the limit, and with status reads there, which meets it (about 15 s) |
+| `make repair-readback` | the repair time with row read-backs of group memory 12 in every reserved slot or in one in 2, 3 or 4, and with status reads only; every slot, one in 2 and one in 3 miss the limit (about 15 s) |
 
 `make signoff` finishes from the slew round's database. `FINISH_FROM=droute`, `eco2` or `eco3`
 finishes from an earlier one, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
