@@ -102,8 +102,8 @@ reach one group memory in all 15 other cycles, each read-back of that memory in 
 adds 16 cycles to its sweep. The specification's 33,000-cycle limit is then missed once such
 read-backs take more than about one reserved slot in four, and read-backs in every slot stop the
 sweep for as long as they last (the interface document, Repair, and signoff/pending,
-repair_readback). Spreading group row read-backs over the four group memories keeps each of them
-at one slot in four or fewer. Group row writes are exempt by the specification.
+repair_readback). Spreading group row read-backs evenly over the four group memories keeps each
+memory at one reserved slot in four or fewer. Group row writes are exempt by the specification.
 
 Software writes every table row with its parity bits set, and reads res_perr on lookups.
 A mass withdrawal of a leaf from a group is one group row write.
