@@ -461,10 +461,11 @@ Budgets
    * - repair
      - at most 33,000 cycles from an event's acceptance. Missed whenever row read-backs of one
        group memory leave it too few free cycles. With lookups of that memory in the other 15
-       cycles, the longest of eight events takes 32,729 cycles with read-backs in one reserved
-       slot in four, which meets the limit, 36,810 in one in three and 49,097 in one in two. With
-       read-backs in every slot an event is not done after 33,014 cycles and is done 8,192 cycles
-       after they stop (run repair-readback-3)
+       cycles, that is read-backs in more than about one reserved slot in four, and without
+       limit when they take every slot. The longest of eight events takes 32,729 cycles with
+       read-backs in one reserved slot in four, which meets the limit, 36,810 in one in three and
+       49,097 in one in two. With read-backs in every slot an event is not done after 33,014
+       cycles and is done 8,192 cycles after they stop (run repair-readback-3)
      - bench figure; own check repair_readback
 
 Revisions and RTL freeze
