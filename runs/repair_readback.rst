@@ -120,8 +120,9 @@ build folder, in 15 s in all::
 
 The limit is crossed at f = 1 - 3 x 8,192 / 33,000, about 0.255. Modes readback and status gave
 the same lines as in run repair-readback-2. Only slot shares of 1 in 2, 3 and 4, with read-backs
-at even spacing, were run. Read-backs bunched into the cycles after an event would miss the limit
-at a lower long-run share, and no run shows that case.
+at even spacing, were run, on the delivered RTL with SLOTS = 8. Read-backs bunched into the
+cycles after an event would miss the limit at a lower long-run share, and no run shows that case.
+The sweep does not depend on SLOTS, but no run was made with SLOTS = 4.
 
 Meeting the limit would need an RTL change, for example a read-back that yields its cycle to a
 starved sweep and says so in its result, with a new layout and sign-off of both revisions. That
