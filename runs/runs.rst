@@ -491,6 +491,18 @@ in ps. Figures that rest on the SRAMs' typical-only views are estimates.
      -
      -
      - repair_readback.rst
+   * - release-1.1-rebuild
+     - 80578fc (flow of 366ff40)
+     - clean clone, empty build folder, ``make signoff SIGNOFF_FLAGS="-j 8"``: global and detailed
+       route byte for byte the release's; detailed routing 11,259 s on this machine; stopped in the
+       repair round with no final database
+     - (global route) +40.5
+     - 0
+     - (global route) -20.4
+     - 0
+     - 0 router
+     -
+     - release.rst
    * - signoff-exit-1
      - b69edc6, 7c06641
      - ``make -o finish -o views signoff`` on an empty build folder: exit 0 with five parts failed

@@ -78,3 +78,17 @@ The same netlist at 1,000 ps with 50 ps of input delay gave +881.0 and +34.0 ps 
 script has not been run on the views of a real build since the change. ``make report-place``,
 ``hold-cells``, ``channel-usage`` and ``feed-points`` print figures that are not judged against a
 limit. The other targets already fail with their parts.
+
+With the read-back modes of run repair-readback-3, the repair part prints three FAIL lines, all
+under repair_readback, and still counts as open. At commit 1a2d329, ``make -o finish -o views
+signoff SIGNOFF_PARTS=signoff-repair`` printed::
+
+    make[1]: *** [Makefile:301: signoff-repair] Error 1
+    signoff: own checks open: repair_readback
+    signoff: parts that failed: none
+    signoff: no verdict
+    make: *** [Makefile:262: signoff] Error 1
+
+It exited 2 because no part gave the command's verdict. Exit 0 on a real final database, with only
+pending own checks failing, has not been seen yet. Run release-1.1-rebuild was meant to show it
+and stopped before its final database (runs/release.rst, Rebuild after release 1.1).
