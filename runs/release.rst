@@ -165,8 +165,8 @@ Run release-1.1-rebuild cloned commit 80578fc afresh, with an empty build folder
 clone took the later commits, which change only documents, records and the repair bench, before
 any part of sign-off ran. The aim was to see ``make signoff`` exit on a real final database with
 only pending own checks failing. It did not get there: the machine ran detailed routing in
-11,259 s against the release's 5,028 s, and the run was stopped in the repair round's first
-attempt, at the end of the working day, with no final database.
+11,259 s against the release's 5,028 s, so the run was stopped in the repair round's first
+attempt, before it wrote a final database.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ attempt, at the end of the working day, with no final database.
    * - synthesis to global route
      - +40.5 ps setup at SS, -20.4 ps hold at FF (31 endpoints), 2,694 hold cells; database MD5
        6989b94b..., the release's
-     - 29 min (global route 802 s)
+     - about 30 min (global route 802 s)
    * - detailed route
      - 0 violations; database MD5 019560a1..., the release's
      - 11,259 s
